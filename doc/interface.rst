@@ -1,12 +1,13 @@
 Interface
 =========
 
-The multi-panel synchronizer (``mps``) is seen from outside through four
-groups of ports: the panel ingress from the link hub, the beam output to the
-Doppler processor, an AXI4-Lite register port, and the clocks, resets and scan
-ports. This document gives everything that is observable at these ports and in
-the registers, so that the block can be verified from it. The internal
-structure is described in the specification.
+The multi-panel synchronizer (``mps``) takes the samples of eight antenna
+panels from the link hub, aligns the panels in time, removes each channel's
+transmit phase pulse by pulse and sums the panels into one dual-polarization
+beam sample for the Doppler processor. Software sets it up through an
+AXI4-Lite register port. Everything that is observable at the ports and in the
+registers is given here. The internal structure is described in the
+specification.
 
 Ports
 -----
@@ -34,11 +35,11 @@ in the specification under Floorplan.
    * - ``rst_n``
      - in
      - 1
-     - Core reset, active low, synchronous to ``clk``
+     - Core reset, active low, may change at any time
    * - ``axi_aresetn``
      - in
      - 1
-     - Register file reset, active low, synchronous to ``axi_clk``
+     - Register file reset, active low, may change at any time
    * - ``pnl_i``, ``pnl_q``
      - in
      - 64, 64
@@ -69,7 +70,7 @@ in the specification under Floorplan.
      - 1
      - High for one ``clk`` cycle with each beam sample
    * - ``s_axi_*``
-     - 
+     - in, out
      - 106
      - AXI4-Lite slave on ``axi_clk``: 12-bit byte address, 32-bit data,
        byte strobes, no ``PROT`` signals
@@ -240,14 +241,16 @@ With ``C = 318220``, which is ``round(2047 * 256 / K)`` for the CORDIC gain
 When ``magnitude >= THRESHOLD`` and ``magnitude != 0``, ``(cos, sin)`` becomes
 the channel's pending coefficients. Otherwise the pending coefficients are
 left as they are. In either case ``PHASE[c]`` and ``MAGNITUDE[c]`` take the
-result. A trigger while the solver runs stops it: the channels not yet done
-keep their pending coefficients, and ``EVENT_COUNT.aborted`` counts the stop.
+result. An accepted trigger while the solver runs stops it. The channels not
+yet done keep their pending coefficients, and ``EVENT_COUNT.aborted`` counts
+the stop. A trigger ignored as misaligned does not stop the solver.
 
 Switch
 ~~~~~~
 
-At round ``S_p`` panel ``p`` switches. With ``d_p`` as it stands at that
-round, the buffer delay ``B_p = S_p - d_p`` is clamped to 0 to 255 and the
+At round ``S_p`` panel ``p`` switches. With ``d_p`` as it stands at the start
+of that round (a marker accepted in the same round counts from the next
+switch), the buffer delay ``B_p = S_p - d_p`` is clamped to 0 to 255 and the
 panel's ``DELAY[p].range`` bit is set if it was clamped, else cleared. From
 the switch on, both channels of the panel are read ``B_p`` rounds behind the
 write: in global round ``g`` the panel contributes the sample written in round
@@ -296,7 +299,10 @@ the whole staging set into the core before its pulse starts. The copy sets
 of two sets.
 
 A write to any staging register while an apply is pending cancels the apply
-and sets ``STATUS.cancelled``. So does a register file reset. The core then
+and sets ``STATUS.cancelled``, whatever its ``WSTRB``. So does a register file
+reset. An ``APPLY.request`` while an apply is pending keeps it pending. An
+``APPLY`` write while the core is in reset (including the synchronizer delay
+after ``rst_n`` rises) is answered ``OKAY`` and has no effect. The core then
 keeps its present copy. A new ``APPLY.request`` clears ``STATUS.taken`` and
 ``STATUS.cancelled`` and makes the apply pending again.
 
@@ -314,7 +320,7 @@ Where a staging write, an apply request and a trigger meet:
        ``APPLY`` write have both completed
      - Copy taken at the next trigger
    * - Trigger between those two times
-     - Either of the two outcomes above; the order is free
+     - Either of the two outcomes above, in a free order
    * - Staging write while pending, and a trigger 4 or more cycles after its
        ``B`` handshake
      - Apply cancelled, no copy
@@ -327,7 +333,8 @@ Where a staging write, an apply request and a trigger meet:
 
 A core reset returns the core's copy to the defaults and clears
 ``STATUS.pending``, ``STATUS.taken`` and ``STATUS.cancelled``, so software
-must apply again after it. The staging registers keep their values.
+must apply again after it. The core's copy returns to the reset values of
+the register map. The staging registers keep their values.
 
 Resets
 ------
@@ -344,7 +351,7 @@ Resets
        coefficients, counters and the core's copy of the configuration return
        to their defaults. ``beam_valid`` stays low and the ingress is ignored
        until the first trigger after the reset ends. The register file keeps
-       its contents and answers; core status reads give the reset values.
+       its contents and answers. Core status reads give the reset values.
    * - ``axi_aresetn`` alone
      - 4 ``axi_clk`` cycles
      - The registers return to their defaults and all AXI ready and valid
@@ -354,15 +361,16 @@ Resets
      - The longer of the two
      - Both of the above
 
-Each reset is synchronized inside the block, on both edges, by two stages of
-its own clock. The block therefore acts on an assertion two to three cycles
+Each reset pin may change at any time relative to its clock. It is
+synchronized inside the block, on both edges, by two stages of its own clock. The block therefore acts on an assertion two to three cycles
 of that clock after the pin falls, and leaves reset two to three cycles after
 the pin rises. An AXI transfer that is in flight when ``axi_aresetn`` falls is
 lost. The first AXI request may be presented in the first ``axi_clk`` cycle
-after ``axi_aresetn`` rises; it is accepted once the reset has ended inside
+after ``axi_aresetn`` rises. It is accepted once the reset has ended inside
 the block. A trigger in the first cycle after ``rst_n`` rises may fall inside
-the synchronizer delay and be ignored; the first trigger 3 or more cycles
-after ``rst_n`` rises is accepted.
+the synchronizer delay and be ignored. The same holds in the second cycle. The
+first trigger 3 or more cycles after ``rst_n`` rises is accepted. Until the
+first ``beam_valid`` after a core reset the beam data ports carry no meaning.
 
 AXI4-Lite
 ---------
@@ -377,7 +385,7 @@ returns the value before the write.
 Writes honor ``WSTRB`` byte by byte. Writes to read-only registers and to
 unused addresses have no effect. Any address with bits 1:0 not zero is
 unused. The response is ``OKAY`` (0) for every address in the map below and
-``SLVERR`` (2) for every other address; reads of unused addresses return 0.
+``SLVERR`` (2) for every other address. Reads of unused addresses return 0.
 
 Register map
 ------------
@@ -446,7 +454,10 @@ status. Fields not listed read as 0.
      - RW
      - 0
      - 15:0 ``missing`` samples, 23:16 ``misaligned`` triggers, 31:24
-       ``aborted`` solver runs. Each saturates. Any write clears all three.
+       ``aborted`` solver runs. Each saturates. Any write clears all three,
+       whatever its ``WSTRB``. Each lane with a low valid bit on a beat
+       counts one missing sample. An event in the cycle of a clear may be
+       counted or lost, and the order is free.
    * - 0x060 + 4p
      - ``DELAY0`` to ``DELAY7``
      - RO
@@ -470,5 +481,5 @@ status. Fields not listed read as 0.
 
 ``STATUS``, ``EVENT_COUNT`` counts, ``DELAY``, ``PHASE``, ``MAGNITUDE`` and
 ``COEF`` belong to the core and are reset by ``rst_n``. A read returns them as
-they stand one or two ``clk`` cycles before ``RVALID`` rises; where an event
+they stand one or two ``clk`` cycles before ``RVALID`` rises. Where an event
 and a read meet, the read gives the value before or after the event.

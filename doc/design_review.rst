@@ -1,0 +1,168 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by reviewers who had no part in
+it and were given only the requirements, the plan and the kit's data. They
+worked concrete cases through the plan, recomputed its budgets and reported
+only faults that they could show, each with its failing case. The plan was
+fixed for every finding before the specification was written. A second review,
+made by reading the plan, found four more cases. The last row records a change
+that was made while the specification was written.
+
+Testbench runs are named by their ``+test`` argument. Flow runs that have not
+yet been made are marked as to come.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 33 24
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - A burst phase close to 0 degrees (for the sine, close to -90 degrees)
+       rounds a coefficient to +2048, which wraps to -2048 in 12 bits and
+       inverts the channel. The reset phase of 0 meets the same case, and a
+       zero sum passed a threshold of 0.
+     - Serious
+     - Coefficients saturate at ±2047, the reset coefficients are (2047, 0),
+       and a magnitude of zero never updates them.
+     - ``+test=phases`` with burst phases of 0, +90, -90 and 180 degrees and a
+       zero burst at a threshold of 0, against the model
+   * - With a ping-pong pair of coefficient banks, bursts that are good, good
+       and then below the threshold rotate the third pulse with the phase of
+       the first instead of the second.
+     - Serious
+     - The switch copies the pending coefficients into the active ones, and a
+       burst below the threshold leaves the pending ones as they are.
+     - ``+test=phases`` with that three-pulse sequence
+   * - A panel that switches when its read side reaches the marker sample
+       never switches when its marker is missing. When ``d_p`` changes (0 to
+       20 on the first pulse after reset) it switches 20 rounds late and drops
+       20 samples. A drop-out flag applied at window close would blank 118
+       samples of the previous pulse (base delay 150, window 32).
+     - Serious
+     - Each panel switches at round ``BASE + OFFSET_p`` of every pulse,
+       whether or not its marker came. The missing state is held from window
+       close to the next trigger, and the drop-out flag loads on the switch
+       strobe.
+     - ``+test=markers`` with a missing marker, a change of ``d_p`` and the
+       first pulse after reset. The bench run of the ECO revision, which
+       checks that exactly the missing pulse is blanked, is to come.
+   * - At ``LANES = 2`` the plan removed ingress lanes 2 and 3 and two valids,
+       leaving 280 pins, although the hub always sends four samples per beat
+       in the customer's pin order. ``LANES = 3`` was excluded on a wrong
+       argument.
+     - Serious
+     - Ingress, pins, correlator and SRAM columns stay four lanes wide, and
+       ``LANES`` sets only the rotators. At 2 and 3 the hub paces its data
+       beats over a 16-cycle frame.
+     - The pin-file check of 346 pins in the customer's order (to come).
+       ``+test=workload`` at ``LANES = 4``.
+   * - Software rewrites the 128-bit reference in four writes and a trigger
+       falls between two of them. The pulse correlates against a mixed
+       reference, and every channel gets a wrong phase.
+     - Serious
+     - The configuration is written to a staging set. An ``APPLY`` write makes
+       the core copy the whole set at the next trigger, and ``STATUS.taken``
+       reports the copy.
+     - ``+test=apply`` with a trigger between reference writes, with and
+       without an apply
+   * - An asynchronous ``rst_n`` assertion during an AXI read of core status
+       can corrupt ``RDATA``, and an ``axi_aresetn`` assertion during the copy
+       at a trigger hands the core a mix of fields. No timed path covers the
+       assertion edge.
+     - Serious
+     - Both edges of each reset pass its synchronizer, and both clocks run
+       freely.
+     - ``+test=core_reset``, ``+test=axi_reset`` and ``+test=both_resets``,
+       asserting the resets during a status read and during a copy. Sign-off
+       timing of the reset paths (to come).
+   * - At 52% utilization the core is about 1,920 um wide, but the planned
+       SRAM field needed 2,027 um with four columns and channels of 80 and
+       60 um.
+     - Serious
+     - The outline follows from trial synthesis. The outer columns sit at the
+       core edges, the channels are derived from the outline, addresses are
+       made in the pin channels, and the floorplan script fails when the field
+       does not fit.
+     - The floorplan run, with one run on too small an outline to show the
+       script's failure, and the global-route overflow per channel (to come)
+   * - With the SRAM clock only 0.3 to 0.6 ns early, the slow-corner input
+       hold of about 1 ns fails on all 640 address and data pins.
+     - Serious
+     - The SRAM clock branch splits near the root and arrives at least 1.0 ns
+       before the address and write registers at the slow corner. Up to 700
+       delay cells are budgeted for the rest.
+     - The clock-tree run, reporting how early the SRAM clock
+       arrives, and hold at both corners
+       after the tree (to come)
+   * - At ``LANES = 2`` the round wait is seven cycles, and the latency grows
+       from 14 to 18 cycles, with no room left for a routing stage.
+     - Minor
+     - The latency is counted for each ``LANES`` value. At 2 the transfer
+       register is dropped, which gives 17. At 4, as built, it is 14.
+     - ``FIGURE latency_cycles`` of ``+test=workload``
+   * - A transfer register on lanes 2 and 3 only puts panel 7 one sample out
+       of step in every beam sample.
+     - Minor
+     - Every lane has a transfer register.
+     - ``+test=workload``, against the model
+   * - The latency list named 13 stages for a count of 14. The read one cycle
+       after the write was missing.
+     - Minor
+     - The specification fixes each SRAM's write and read cycle and lists
+       every stage of the pipeline.
+     - ``FIGURE latency_cycles`` of ``+test=workload``
+   * - With 7.3 ns of input and 7.3 ns of output delay against a 14.54 ns
+       period, any path from an AXI input to an AXI output or to a ``clk``
+       register fails.
+     - Minor
+     - Every AXI output comes from an ``axi_clk`` register, and every AXI
+       input lands in one first.
+     - ``+test=axi``. Sign-off timing of the ``s_axi_`` ports (to come).
+   * - A 3:2 core with margins of 17.5 um gives a die with a ratio of 1.484.
+     - Minor
+     - The die is 3:2, and the core is the die less its margins.
+     - The floorplan check in CI (to come)
+   * - A blanking gate put into the base design with its flag tied off is
+       removed by synthesis, or serves no function if it is kept.
+     - Minor
+     - The base design has no cell for the ECO alone. Each channel's read
+       select is its own net, and the pin channels keep free sites.
+     - The ECO run, within 300 added or moved cells (to come)
+   * - A panel whose marker is missing switches to the read address written at
+       its last marker. When the pulse interval is not a multiple of 256
+       rounds, that address is stale and the panel is misaligned.
+     - Serious
+     - The read address is the write address less ``B_p``, with ``B_p`` from
+       the kept ``d_p``.
+     - ``+test=markers``
+   * - A staging write after an apply request and before the trigger gives the
+       pulse a mix of old and new settings. A register-file reset while an
+       apply is pending does the same.
+     - Serious
+     - A staging write or a register-file reset cancels a pending apply and
+       sets ``STATUS.cancelled``.
+     - ``+test=apply`` and ``+test=axi_reset``
+   * - A core reset alone leaves the core's copy of the configuration
+       undefined, while ``STATUS.taken`` still reports the last apply.
+     - Serious
+     - ``rst_n`` returns the copy to the reset values and clears
+       ``STATUS.taken``, so software applies again.
+     - ``+test=core_reset``
+   * - A marker may come on any beat of a round, and the plan does not say
+       which sample it marks, so ``d_p`` can be off by one round.
+     - Serious
+     - A marker counts only on the beat of its panel's slot and marks the
+       sample of that beat.
+     - ``+test=markers``
+   * - No failing case. The coefficients are produced in the same CORDIC pass
+       as the phase, by applying the vectoring micro-rotations to a reference
+       vector, instead of in a second rotation pass.
+     - Change
+     - The single pass halves the solver time to 80 rounds for 16 channels. A
+       second pass would push panel 7's coherent switch to about
+       ``W + O + 224`` rounds, which the 255-round buffer cannot hold for an
+       early marker at the reset window of 32.
+     - ``+test=phases``, against the model

@@ -1,0 +1,140 @@
+Integration notes
+=================
+
+The multi-panel synchronizer is delivered as one hard block, ``mps``, with
+every signal pin on its north edge and its supplies on TopMetal1. The link hub
+abuts the block at the lane pins. The beam output goes to the Doppler
+processor, and the AXI4-Lite port comes from the far control fabric.
+
+Clocks
+------
+
+The block has two clock pins, the core clock ``clk`` and ``axi_clk`` at half
+its rate. ``axi_clk`` is divided from ``clk`` outside the block and brought in
+on its own pin, with its rising edges aligned to every other rising edge of
+``clk`` at the pins. The block times the two clocks as one synchronous system
+with no synchronizer between them, so the chip must deliver both edges to the
+pins with matched insertion delay. Both clocks must run whenever the block is
+powered, in reset too. The periods used in the SDC and for scan shift are given
+under Clocks, resets and modes in the specification.
+
+Resets
+------
+
+``rst_n`` resets the core and ``axi_aresetn`` the register file. Each passes a
+two-stage synchronizer of its own clock on both edges, so the clock must run
+for the whole reset. Each reset may be used alone. The effect of each and its
+least length are given under Resets in the interface specification. The levels
+of the scan ports in functional operation are given under Ports in the same
+document.
+
+Pins
+----
+
+All signal pins are on the north edge, in the hub owner's order from west to
+east, with each group above its logic. The order and the pin counts are given
+under Pin order in the specification, and the pin file fixes every position. No
+signal pin is on another edge.
+
+Power
+-----
+
+The supply pins ``VDD`` and ``VSS`` are TopMetal1 straps that run north to
+south over the whole block. The chip's TopMetal2 grid runs east to west over
+the block and lands on them. The block has no shapes on TopMetal2, so the chip
+grid can use the whole layer above it.
+
+The block is signed off against its own static drop limit, given under Power
+grid in the specification, measured from its TopMetal1 straps. In a hierarchy
+the drops of the levels add, so the chip grid needs its own share on top of the
+block's, and the two shares together must fit the chip's supply budget.
+
+Port budgets
+------------
+
+The block is signed off with the budgets below. Every minimum delay is 0 ns.
+The ``s_axi_`` ports are timed against ``axi_clk`` and every other signal port
+against ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+     - Driver
+     - Load
+   * - ``pnl_*``
+     - ``clk``
+     - 2.55 ns
+     -
+     - ``sg13g2_buf_4``
+     - 10 fF
+   * - ``beam_*``
+     - ``clk``
+     -
+     - 2.9 ns
+     - ``sg13g2_buf_4``
+     - 10 fF
+   * - ``s_axi_*``
+     - ``axi_clk``
+     - 7.3 ns
+     - 7.3 ns
+     - ``sg13g2_buf_4``
+     - 20 fF
+   * - Other ports
+     -
+     -
+     -
+     - ``sg13g2_buf_4``
+     - 10 fF
+
+The panel budget assumes the hub's launching registers sit at the block edge.
+The AXI budget leaves no time for a combinational path through the port, so
+every AXI input is registered at once and every AXI output comes from a
+register. The latency from a panel pin to beam out is given under Beam output
+in the interface specification.
+
+Hand-off views
+--------------
+
+Each revision is delivered with the views below. The Makefile builds all of
+them from the routed database of the revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Content
+   * - GDS
+     - Full layout of the block
+   * - LEF abstract
+     - Outline, pins, supply straps and routing blockages
+   * - Liberty timing model
+     - Port timing of the block at the sign-off corners
+   * - Netlist
+     - Verilog netlist of the routed block
+   * - SPEF
+     - Extracted parasitics of the routed block
+   * - SDC
+     - Constraints of the block by mode
+   * - Pin file
+     - Position and layer of every signal pin
+
+Revisions
+---------
+
+Two revisions are delivered, the base block ``mps`` and the ECO revision
+``mps_eco``. The ECO revision adds panel drop-out blanking. When a panel's
+marker has not arrived by the close of the marker window, both of its channels
+contribute zero to that pulse's beam sum. The per-panel flag is taken at window
+close and applied at the lane select beside the buffers. The base revision
+ships without it because the choice between excluding a panel and degraded
+summing has not been made yet.
+
+The ECO is a small change on the routed base block. Pins, macros, the clock
+tree and the base placement are frozen, so both revisions have the same
+outline, pin file and supply straps and can replace each other in the chip
+floorplan. Their timing views differ and must be taken from the revision that
+is used.

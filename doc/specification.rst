@@ -1,0 +1,591 @@
+Specification
+=============
+
+Design
+------
+
+The multi-panel synchronizer (``mps``) is the receive front end of the panel
+controller in a phased-array weather radar. It takes the 16-bit I/Q samples of
+eight antenna panels, each with an H and a V channel, from the link hub at four
+channel samples per cycle. It measures each panel's delay from its pulse
+marker, correlates each channel's coupled transmit burst against a stored
+reference, and solves each channel's burst phase pulse by pulse with one CORDIC
+for all channels. Sixteen single-port SRAMs delay the samples so that the
+panels line up and the phase is known before the pulse leaves the buffers. Four
+rotator lanes then remove each channel's phase, and the eight panels of each
+polarization are summed into one dual-polarization beam sample of 20-bit I and
+Q every four cycles. The block is one flat macro on IHP SG13G2 at 137.5 MHz,
+with an AXI4-Lite register port on a synchronous half-rate clock. What is seen
+at the ports and in the registers is given in the interface specification, and
+this document describes how the block is built.
+
+Data path
+---------
+
+The units below are listed in data-flow order. Each is one module in its own
+file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 34 46
+
+   * - Unit
+     - Module
+     - Placement
+   * - Ingress
+     - ``mps_ingress``
+     - Logic field, under the lane pins
+   * - Pulse control
+     - ``mps_pulse_control``
+     - Logic field, beside the solver
+   * - Marker timing
+     - ``mps_marker_timing``
+     - Logic field, under the marker pins
+   * - Correlator
+     - ``mps_correlator``
+     - Logic field, beside the ingress
+   * - Phase solver
+     - ``mps_phase_solver``, ``mps_cordic``
+     - Logic field, west of the register file
+   * - Pulse buffers
+     - ``mps_pulse_buffer``, ``mps_sram_256x32``
+     - SRAM field and its pin channels
+   * - Lane select
+     - ``mps_lane_select``
+     - Pin channels
+   * - Rotators
+     - ``mps_rotator``
+     - Logic field, lane ``l`` above SRAM column ``l``
+   * - Beam sum
+     - ``mps_beam_sum``
+     - Logic field, west end under the beam pins
+   * - Register file
+     - ``mps_regs``
+     - Logic field, east end under the AXI pins
+   * - Wrappers
+     - ``mps_sram_256x32``, ``mps_clock_gate``, ``mps_reset_sync``
+     - With their users
+
+The number of rotator lanes, ``LANES``, is 4 as built. The architecture allows
+2 to 4, with the hub interface, ingress, correlator and SRAM columns four lanes
+wide at every value, and the choice of 4 rests on the trial synthesis cell
+count given in the run records. Every figure in this document is for
+``LANES = 4``.
+
+Cycle numbers count ``clk`` cycles at the pins. The beat of slot ``s`` in
+global round ``n`` is on the pins in cycle ``4n + s``. Inside the block a beat
+is counted one cycle later, in the cycle in which it sits in the ingress
+register. Internal round ``r``, phase ``k`` is that cycle for the beat of slot
+``k`` in round ``r`` of the pulse, so the accepted trigger is in internal round
+0, phase 0. The solver and switch timing is given in internal rounds.
+
+Ingress
+~~~~~~~
+
+The ingress registers ``pnl_i``, ``pnl_q``, ``pnl_valid``, ``pnl_marker`` and
+``pnl_trigger`` directly at the pins, with no logic in front of the registers.
+It keeps the slot count, which the first trigger after a core reset starts and
+which then runs freely. A lane whose valid bit is low is replaced by zero
+behind the register, so the buffers and the correlator see the same zero, and
+the lane is counted as missing. Beats before the first trigger are neither
+stored nor counted. The registered lanes feed one write register per SRAM
+column and the correlator.
+
+Pulse control
+~~~~~~~~~~~~~
+
+Pulse control accepts a trigger on a slot 0 beat and counts the others as
+misaligned. It raises a one-cycle trigger strobe in internal round 0, phase 0
+of every accepted trigger, runs the pulse round counter and the global round
+counter, and raises the solver start in internal round ``R_s``, phase 0. At
+each panel's switch round it loads the panel's buffer delay ``B_p`` and range
+bit and raises the panel's switch strobe, which reaches the panel's pin
+channel.
+
+Pulse control also holds the core's copy of the configuration and the apply
+state (``pending``, ``taken``, ``cancelled``). The register file raises
+``apply_request`` and ``staging_write`` from ``axi_clk`` registers for one
+``axi_clk`` cycle, so each is seen at two ``clk`` edges. Its reset appears on
+the core side as ``rf_reset``, which acts as a cancel while it is high. At each
+``clk`` edge the first of these that applies is taken:
+
+#. Core reset. The copy returns to the register reset values and the apply
+   state is cleared.
+#. Cancel, when ``staging_write`` or ``rf_reset`` is high while an apply is
+   pending. ``pending`` is cleared and ``cancelled`` set, and no copy is made
+   at this edge even with a trigger.
+#. Copy, at an accepted trigger while an apply is pending. The staging set is
+   copied, ``pending`` is cleared and ``taken`` set.
+#. Request, when ``apply_request`` is high. ``pending`` is set, ``taken`` and
+   ``cancelled`` are cleared.
+
+The copied set is used by the pulse that the trigger starts, from its round 0.
+Because a staging write changes the staging register at the same edge that
+raises ``staging_write``, the cancel has to win over the copy at the next edge,
+or the copy would hold the new value.
+
+Marker timing
+~~~~~~~~~~~~~
+
+The marker line of panel ``p`` is sampled only on the beats of slot ``p / 2``.
+The first marker of a pulse in a round below ``W``, the marker window, sets
+``d_p`` to that round. At window close each panel without a marker is flagged
+missing and keeps its previous ``d_p``. The missing state is held from window
+close to the next trigger, which the drop-out blanking of the ECO revision
+relies on. Marker timing gives the correlator each panel's burst start,
+``d_p + O`` rounds after the trigger.
+
+Correlator
+~~~~~~~~~~
+
+The correlator has four add/subtract lanes, one per ingress lane, and 16
+accumulators of 24-bit I and Q. Because each reference value is ±1±j, the
+product with its conjugate reduces to additions and subtractions. Each channel
+accumulates the 64 samples from its panel's burst start, with the arithmetic
+given under Correlation in the interface specification. The sums are cleared at
+the trigger, stop at the solver start and stay stable until the next trigger
+while the solver reads them. The accumulators are clock-gated outside the burst
+windows.
+
+Phase solver
+~~~~~~~~~~~~
+
+One CORDIC serves all 16 channels, taken in order at 20 cycles each. A channel
+takes one cycle to select its sums, one to load them, 16 micro-rotations, one
+to round and clamp the coefficients and one to write the results. The vectoring
+rotations on the sums give the phase and magnitude, and the same
+micro-rotations applied to a reference vector give the cosine and sine of the
+negated phase in the same pass. The pending bank of 16 coefficient pairs
+(12-bit cosine and sine, reset to 2047 and 0) is written only when the
+magnitude passes the threshold rule. ``PHASE`` and ``MAGNITUDE`` are written
+every time. The arithmetic, including the angle table, the gain constant and
+the rounding, is given under Phase solver in the interface specification.
+
+Pulse buffers
+~~~~~~~~~~~~~
+
+Each channel has one ``RM_IHPSG13_1P_256x32_c2_bm_bist`` as a 256-word ring.
+The sample of global round ``g`` is written at address ``g mod 256``, with I in
+bits 31 to 16 and Q in bits 15 to 0. In the same round the SRAM is read at the
+write address less ``B_p``, modulo 256, with the ``B_p`` that the panel's last
+switch loaded from the ``d_p`` it kept. This holds with or without a marker in
+the pulse, and for any pulse length.
+
+Every SRAM makes one write and one read per round, in fixed cycles of its slot,
+and is enabled only in those two cycles. The four SRAMs of a column are in the
+four slots, so they take the column's write bus and read bus in turn, one cycle
+each. For the sample of slot ``s`` in global round ``n``:
+
+.. table:: SRAM schedule
+
+   ====  ========  ==================  =================  ====================
+   Slot  Channels  Write edge ends     Read edge ends     Read register loads
+   ====  ========  ==================  =================  ====================
+   0     0 to 3    cycle ``4n + 2``    cycle ``4n + 3``   end of ``4n + 4``
+   1     4 to 7    cycle ``4n + 3``    cycle ``4n + 4``   end of ``4n + 5``
+   2     8 to 11   cycle ``4n + 4``    cycle ``4n + 5``   end of ``4n + 6``
+   3     12 to 15  cycle ``4n + 5``    cycle ``4n + 6``   end of ``4n + 7``
+   ====  ========  ==================  =================  ====================
+
+The read follows the write by one cycle, so a delay of 0 returns the sample
+just written. At the largest delay of 255 the word read is the one that the
+next round overwrites. The read register of each SRAM lies within 50 um of the
+macro pins, with no logic in front of it, and its clock is gated outside its
+read cycle. Address counters and enables are made in the pin channels from a
+round strobe and each panel's switch strobe.
+
+Lane select
+~~~~~~~~~~~
+
+In each cycle, lane ``l`` takes the read register of channel ``4s + l`` from
+column ``l``, where ``s`` is the slot read in the previous cycle. The selection
+is an AND-OR of one-hot read selects, one per channel, and each read select is
+its own net into the AND-OR. The result is registered beside the buffers.
+
+Rotators
+~~~~~~~~
+
+Each of the four rotator lanes multiplies a 16-bit complex sample by the 12-bit
+cosine and sine of its channel's active coefficients. The four 16 by 12 bit
+products are registered, their sum and difference are registered, and a lane
+output register follows. Every lane then has a transfer register, because lanes
+2 and 3 lie up to 1.5 mm from the beam sum and every lane must arrive in the
+same cycle. Each lane's active bank holds the coefficients of the four channels
+of its column and is loaded from the pending bank at each panel's switch.
+
+Beam sum
+~~~~~~~~
+
+Lanes 0 and 2 carry the H channels and lanes 1 and 3 the V channels. The beam
+sum adds the two lanes of each polarization over the four slots of a round,
+which covers the eight panels. The result is rounded and shifted right by 11
+bits as given under Beam output in the interface specification and loaded into
+the output register with ``beam_valid``.
+
+Register file
+~~~~~~~~~~~~~
+
+The register file is the AXI4-Lite slave and holds the staging set, the
+``APPLY`` request and the event-count clear on ``axi_clk``. Every AXI input is
+registered before use and every AXI output comes from a register. ``BVALID``
+rises no earlier than the edge that performs the write. Core status, delays,
+phases, magnitudes and coefficients are read directly from their ``clk``
+registers, which is a timed path because the clocks are synchronous.
+
+Wrappers
+~~~~~~~~
+
+Kit cells are instantiated only in three wrappers. ``mps_sram_256x32`` ties
+``A_DLY`` and every ``A_BM`` bit high and the BIST inputs low, and raises
+``A_MEN`` only in the write and read cycles. ``mps_clock_gate`` holds one
+``sg13g2_slgcp_1`` with ``GATE`` on the enable and ``SCE`` on ``scan_en``.
+``mps_reset_sync`` is a two-stage synchronizer on its clock for both edges of
+the reset, bypassed in ``scan_mode``.
+
+Solver timing
+-------------
+
+The solver starts in internal round ``R_s = W + O + 64``, phase 0, where ``O``
+is the burst offset. The last burst sample of a marker at the end of the window
+has then been accumulated. Channel ``c`` is written at the edge that ends
+internal round ``R_s + 5c + 5``, phase 0, and the 16 channels take 320 cycles,
+80 rounds in all.
+
+A switch at pulse round ``S_p`` copies the pending coefficients into the active
+bank at the edge that ends internal round ``S_p + 1``, phase 0. That is the
+last edge before the rotators multiply the slot 0 samples of round ``S_p``. A
+switch therefore takes the new coefficients of channel ``c`` when
+``S_p >= R_s + 5c + 5``. The later channel of panel ``p`` is ``2p + 1``, so the
+panel runs coherently, with the phase of its own pulse, when
+
+``S_p >= R_s + 10p + 10 = W + O + 64 + 10p + 10``
+
+Because ``B_p = S_p - d_p`` and ``d_p < W``, the least buffer delay for
+coherent operation is ``O + 75 + 10p`` rounds for a marker at the end of the
+window, and ``W - 1 - d_p`` rounds more for an earlier marker. With all offsets
+at 0, panel 7 sets the bound at ``BASE >= W + O + 144``. The buffer holds at
+most 255 rounds, so every panel can run coherently at every marker position
+only when ``W + O <= 111`` (at the reset window of 32, a burst offset up to
+79).
+
+A switch before this bound copies the pending coefficients as they were before
+the new result, and the pulse is rotated with an old phase, normally that of
+the previous pulse. For ``R_s + 10p + 5 <= S_p < R_s + 10p + 10`` only the V
+channel of the panel is late.
+
+Limits and errors
+~~~~~~~~~~~~~~~~~
+
+A delay out of range is clamped at the switch and flagged in the panel's
+``DELAY`` register, as given under Switch in the interface specification. The
+buffer address arithmetic needs no other guard, because the clamped delay is
+always a legal ring offset.
+
+An accepted trigger while the solver runs stops it at the edge that ends the
+trigger's internal cycle, and nothing is written at that edge. The channel due
+there and the channels after it keep their pending coefficients and their last
+``PHASE`` and ``MAGNITUDE``, and the stop is counted (see Phase solver in the
+interface specification). The correlator restarts with the new pulse.
+
+A marker outside the window is ignored, and the panel is missing for the pulse,
+as given under Markers in the interface specification. Its channels accumulate
+no burst, so their sums and magnitudes are zero and their pending coefficients
+stay as they were. The panel keeps its previous ``d_p``, so its buffer delay
+stays as it was while the settings are unchanged.
+
+Latency
+-------
+
+The sample of slot ``s`` in global round ``n`` passes these registers, each
+loaded at the end of the pins cycle given. The cycles from the read edge on are
+for ``B_p = 0`` and move ``4 B_p`` cycles later otherwise.
+
+.. table:: Pipeline at ``LANES = 4``
+
+   =====  ======================================  ===============================
+   Stage  Register or edge                        End of cycle
+   =====  ======================================  ===============================
+   1      Ingress register                        ``4n + s``
+   2      Write register                          ``4n + s + 1``
+   3      SRAM write edge                         ``4n + s + 2``
+   4      SRAM read edge                          ``4n + s + 3``
+   5      Read register                           ``4n + s + 4``
+   6      Lane select register                    ``4n + s + 5``
+   7      Rotator product register                ``4n + s + 6``
+   8      Rotator sum register                    ``4n + s + 7``
+   9      Lane output register                    ``4n + s + 8``
+   10     Transfer register                       ``4n + s + 9``
+   11     Beam accumulator, slots 0 to 2          ``4n + 10`` to ``4n + 12``
+   12     Beam output register, with slot 3       ``4n + 13``
+   =====  ======================================  ===============================
+
+The beam sample of round ``n`` is therefore on the beam ports in cycle
+``4n + 14``. A slot 0 sample waits longest, 14 cycles plus ``4 B_p``, and a
+slot 3 sample takes 11 cycles plus ``4 B_p``. The largest figure leaves four
+cycles of the specification's latency limit unused.
+
+Memories
+--------
+
+Each ``RM_IHPSG13_1P_256x32_c2_bm_bist`` is 416.64 by 118.78 um, with every
+signal pin on Metal2 along its bottom edge and its supplies (``VDD!``,
+``VDDARRAY!``, ``VSS!``) as vertical Metal4 stripes over its full height. The
+16 macros take 0.792 mm2.
+
+The figures below were read from the kit's Liberty models of the macro at the
+slow (1.08 V, 125 C) and fast (1.32 V, -55 C) corners, for clock slews of 62 to
+192 ps. Hold figures are for the sharpest data edge, which is the worst case.
+
+.. list-table:: SRAM timing
+   :header-rows: 1
+
+   * - Arc
+     - Slow
+     - Fast
+   * - ``A_CLK`` to ``A_DOUT``, up to 10 fF
+     - 5.04 to 5.22 ns (5.19 ns at 107 ps slew and 10 fF, rising)
+     - 1.85 to 1.91 ns
+   * - Hold, ``A_ADDR`` and ``A_DIN``
+     - 0.90 to 1.02 ns
+     - 0.37 to 0.43 ns
+   * - Hold, ``A_MEN``, ``A_WEN``, ``A_REN``
+     - 0.42 to 0.57 ns
+     - 0.19 to 0.28 ns
+   * - Setup, ``A_ADDR`` and ``A_DIN``
+     - -0.91 to -0.55 ns
+     - -0.32 to -0.15 ns
+   * - Setup, ``A_MEN`` and ``A_WEN``
+     - 0.14 to 0.49 ns
+     - 0.05 to 0.23 ns
+
+The read data are registered at the edge that ends the cycle after the read
+edge. The period less 0.22 ns of uncertainty and the clock-to-output derated by
+5% (5.45 ns) leaves 1.60 ns. The derate on the clock paths that the SRAM and
+the read register do not share takes roughly 0.2 ns more, which leaves about
+1.4 ns for the wire and the register's setup. This is the reason for the 50 um
+limit and for having no logic in front of the read register.
+
+Without help, the address and data pins would fail hold by nearly their whole
+hold time, because the registers that drive them sit close to the macro on the
+same clock. The SRAM clock pins are therefore driven from their own branch,
+split near the root, which arrives at least 1.0 ns before the clock of the
+address and write registers at the slow corner. This early arrival covers most
+of the slow-corner hold and adds 1.0 ns to the read path above. Input setup
+keeps about 5 ns, because the setup of ``A_ADDR`` and ``A_DIN`` is negative and
+that of the enables is below 0.5 ns. At the fast corner the early arrival
+shrinks with the tree delay, and hold repair covers the rest. Up to 700 delay
+cells are budgeted for it on the 640 address and data pins.
+
+Clocks, resets and modes
+------------------------
+
+===========  =====================================  ============================
+Clock        Period                                 Domain
+===========  =====================================  ============================
+``clk``      7.27 ns                                All but the register file
+``axi_clk``  14.54 ns in the SDC, at most 14.55 ns  AXI4-Lite and register file
+===========  =====================================  ============================
+
+``axi_clk`` is ``clk`` divided by two outside the block. The SDC gives it
+exactly twice the core period so that its edges stay aligned with those of
+``clk`` in the timer. The two clocks are timed as one synchronous system, with
+no synchronizer between them, and their trees are balanced against each other.
+
+The AXI input and output delays are 7.3 ns each, and 7.3 plus 7.3 ns exceeds
+the 14.55 ns period. No path may therefore run from an AXI input to an AXI
+output, nor from an AXI input to a ``clk`` register, whose next edge comes 7.27
+ns after the launching ``axi_clk`` edge. Every AXI input lands in an
+``axi_clk`` register first and every AXI output comes from one.
+
+``rst_n`` and ``axi_aresetn`` pass a two-stage synchronizer on their own clock
+for both assertion and release. Every path from a reset, and every path between
+the domains during reset, is thereby a timed synchronous path. The effect of
+each reset alone and its least length are given under Resets in the interface
+specification.
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_mode`` and
+``scan_en`` are high and both clocks run at 40 ns. ``scan_mode`` bypasses the
+reset synchronizers so that the resets are controlled from the pins during
+test.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The die is a 3:2 rectangle with its long edge to the north, and the core is the
+die less its margins. The outline follows from the synthesized area at 52%
+utilization, counting the SRAMs with the cells:
+
+==================================  ==================================
+Item                                Area
+==================================  ==================================
+Synthesized cells, plan estimate    0.49 mm2
+SRAMs, 16 x 416.64 x 118.78 um      0.792 mm2
+Core at 52%                         2.47 mm2, near 1,920 by 1,280 um
+==================================  ==================================
+
+With the flow's core margin of 17.5 um on each side, a 3:2 die of about 1,967
+by 1,311 um gives a core of about 1,932 by 1,276 um. The outline is fixed at
+RTL freeze from the trial synthesis area and then becomes one of the
+specification's limits.
+
+SRAM field
+~~~~~~~~~~
+
+The SRAMs fill the south half of the core in four columns, one per ingress
+lane. Column ``l`` holds channels ``l``, ``l + 4``, ``l + 8`` and ``l + 12``,
+so the two channels of a panel lie side by side in adjacent columns of one row.
+The outer columns sit flush at the east and west core edges, and the three
+vertical channels between the columns share the rest of the width. Each is
+``(core width - 4 x 416.64) / 3``, which is 84.5 um at 1,920 um and stays
+within 70 to 95 um for core widths of 1,877 to 1,952 um.
+
+The four rows form two bands. In each band the lower row is mirrored (``MX``)
+so that its pins face up, and the upper row is unmirrored (``R0``) with its
+pins down, so both face a pin channel of about 70 um between them. The north
+band holds channels 0 to 7 and the south band channels 8 to 15. Four rows of
+118.78 um and two pin channels of 70 um take 615 um, and with the macro halos
+the field is about 640 um tall.
+
+The floorplan script derives every channel from the outline and fails when the
+field does not fit with channels of at least 60 um, which is a core width below
+1,847 um.
+
+Pin channels and routing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pin channels hold the read registers, the write registers, each SRAM's
+address counters and enables, the tie cells and the lane select. Because the
+addresses are made there, each column sends only one 32-bit write bus, one
+32-bit read bus and about 16 control signals through a vertical channel. An
+inner channel that serves two columns carries about 160 signals.
+
+The flow's track grid puts vertical tracks every 0.42 um on Metal2 and Metal4,
+so a channel of the 60 um floor holds 142 on each, 284 in all. At the 0.48 um
+pitch of the technology LEF the same channel holds 250. Over the SRAMs only
+Metal5 is free, and it runs east to west, so no north-south signal crosses a
+macro.
+
+Logic field
+~~~~~~~~~~~
+
+The logic field takes the north half of the core. Under the pins lie, from west
+to east, the beam sum, the ingress and correlator under the lane pins, the
+marker timing, the phase solver and pulse control, and the register file under
+the AXI pins. Rotator lane ``l`` and its coefficient bank sit above SRAM column
+``l``. The transfer registers cover the distance from lanes 2 and 3 to the beam
+sum.
+
+Pin order
+~~~~~~~~~
+
+Every signal pin is on the north edge, 346 in all, in the order below from west
+to east. Each group is spread so that it sits above its logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Group
+     - Ports
+     - Pins
+   * - Beam out
+     - ``beam_h_i``, ``beam_h_q``, ``beam_v_i``, ``beam_v_q``, ``beam_valid``
+     - 81
+   * - Lanes 0 to 3
+     - Lane 0 first, each lane with I and Q interleaved bit by bit from the
+       MSB (``pnl_i[15]``, ``pnl_q[15]``, ``pnl_i[14]`` and so on)
+     - 128
+   * - Markers, trigger, valids
+     - ``pnl_marker``, ``pnl_trigger``, ``pnl_valid``
+     - 13
+   * - AXI4-Lite
+     - ``s_axi_*``
+     - 106
+   * - Clocks and resets
+     - ``clk``, ``axi_clk``, ``rst_n``, ``axi_aresetn``
+     - 4
+   * - Scan
+     - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - 14
+
+The interleave of the lane group is part of the hub's order. Within the other
+groups the order is set by the pin file so that each pin sits above its logic.
+The pin file is written from this order and checked against the port list.
+
+Power grid
+----------
+
+Standard-cell rails on Metal1 connect to TopMetal1 straps that run north to
+south over the whole block. These straps are the block's supply pins, for the
+chip's TopMetal2 grid to land on. Metal5 straps run east to west over the SRAM
+field, where they meet the SRAMs' Metal4 supply stripes (``VDD!`` and
+``VDDARRAY!`` to ``VDD``, ``VSS!`` to ``VSS``) and connect up to TopMetal1. The
+block draws nothing on TopMetal2.
+
+The static drop must stay within 3% on each rail at the workload's activity.
+The early estimate of the power is about 90 mW, 40 mW of it in the SRAMs. The
+Liberty access energies at the typical corner (33.4 pJ for a write and 26.0 pJ
+for a read, one of each per round) give about 33 mW for the 16 macros, so the
+SRAM share is on the safe side. The strap pitch and width are chosen from the
+power-grid run and given in the run records.
+
+Scan and clock gating
+---------------------
+
+Every register is a scan flop. There are six chains, each in one clock domain,
+stitched by placement and balanced in length within the domain.
+
+Clock gates are ``sg13g2_slgcp_1`` behind ``mps_clock_gate``, with ``SCE`` on
+``scan_en`` so that every flop shifts in ``shift`` mode. They gate:
+
+* the correlator accumulators outside the burst windows,
+* the solver while it is idle,
+* the pending and active coefficient banks,
+* each read register outside its read cycle,
+* the register file.
+
+The platform lists ``sg13g2_slgcp_1`` as don't-use. This keeps the tools from
+inserting or resizing it and leaves the instantiated gates in place.
+
+ECO provisions
+--------------
+
+The drop-out blanking of the ECO revision adds eight flag flops and about 140
+gates beside the lane select. The base design carries no cell that serves only
+the ECO, and provides the following instead:
+
+* Each channel's read select is its own net into the lane select, so one gate
+  can blank it.
+* Marker timing holds each panel's missing state from window close to the next
+  trigger.
+* Each panel's switch strobe reaches its pin channel. A flag flop loaded on
+  that strobe blanks exactly the pulse whose marker was missing, because every
+  coherent setting puts the switch after window close.
+* The two SRAMs of a panel sit in adjacent columns of one band, so its flag
+  sits in that band's pin channel between them.
+* The pin channels keep free sites, and a scan chain passes through each.
+* The clock leaves in the pin channels carry at most six sinks, so a new flop
+  can join the lane select's leaf within the fanout limit of 8.
+
+Sizes and budgets
+-----------------
+
+The figures below, like the synthesized area under Outline, the hold cell
+budget under Memories and the power under Power grid, are estimates of the
+plan. Each is replaced by the measured figure once the trial synthesis and the
+placement runs give it.
+
+=======================================================  ======================
+Item                                                     Estimate
+=======================================================  ======================
+Flops                                                    About 5,000
+Multipliers                                              16, each 16 by 12 bits
+Standard-cell area, placed                               0.6 to 0.65 mm2
+Placed cells, with scan, clock tree, hold and tie cells  30,000 to 36,000
+=======================================================  ======================
+
+Placed timing at the slow corner, with scan flops, clock gates, 5% derate and
+uncertainty, must be within about 5% of the period before routing starts.
