@@ -1,0 +1,30 @@
+include = "signoff/mps.limits.toml"
+design = "design.json"
+related_clocks = [["clk", "axi_clk"]]
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/mps/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/mps/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/mps/base/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mps_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mps_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "OKAY and SLVERR both have bit 0 low, so the response's low bit is never driven high"
