@@ -362,9 +362,12 @@ Resets
      - Both of the above
 
 Each reset pin may change at any time relative to its clock. It is
-synchronized inside the block, on both edges, by two stages of its own clock. The block therefore acts on an assertion two to three cycles
-of that clock after the pin falls, and leaves reset two to three cycles after
-the pin rises. An AXI transfer that is in flight when ``axi_aresetn`` falls is
+synchronized inside the block, on both edges, by two stages of its own
+clock. The block therefore enters reset at the second rising edge of that
+clock after the pin falls (the third, if the fall is too close to the first
+edge to be sampled), and leaves reset at the second or third edge after the
+pin rises. With ``scan_mode`` high the synchronizers are bypassed and the
+pin acts directly. An AXI transfer that is in flight when ``axi_aresetn`` falls is
 lost. The first AXI request may be presented in the first ``axi_clk`` cycle
 after ``axi_aresetn`` rises. It is accepted once the reset has ended inside
 the block. A trigger in the first cycle after ``rst_n`` rises may fall inside

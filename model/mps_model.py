@@ -57,6 +57,9 @@ AXI_RESET_LATE = 12
 # beam samples that a core reset may still let out, relative to the falling pin
 RESET_CUT_FIRST = 2
 RESET_CUT_LAST = 4
+# the same with scan_mode high, where the pin acts without the synchronizer
+BYPASS_CUT_FIRST = 0
+BYPASS_CUT_LAST = 0
 # cycles in which a taken apply may still look pending to the register file
 TAKE_SETTLE = 16
 # cycles after rst_n rises in which a trigger may be lost
@@ -203,7 +206,7 @@ class Timeline:
 
 class Op:
     def __init__(self, cycle, read, address, data=0, strobe=0xF, lead=0, stall=0, seq=False,
-                 lost_ok=False, deadline=None, check=True):
+                 lost_ok=False, deadline=None, check=True, behind=False):
         self.cycle = cycle
         self.read = read
         self.address = address
@@ -212,6 +215,7 @@ class Op:
         self.lead = lead
         self.stall = stall
         self.seq = seq
+        self.behind = behind
         self.lost_ok = lost_ok
         self.deadline = deadline
         self.check = check
@@ -243,7 +247,7 @@ class Stimulus:
         self.shift = shift
         self.end = end
         self.beats = {}
-        self.levels = {0: (0, 0)}
+        self.levels = {0: (0, 0, 0)}
         self.ops = []
         self.check_start = 0
 
@@ -265,7 +269,7 @@ class Stimulus:
         beat.data[lane] = (sext(value[0], 16), sext(value[1], 16))
 
     def level_at(self, cycle):
-        level = (0, 0)
+        level = (0, 0, 0)
         for change in sorted(self.levels):
             if change > cycle:
                 break
@@ -575,10 +579,11 @@ class Run:
 
     # resets
 
-    def core_reset(self, cycle):
+    def core_reset(self, cycle, bypass=False):
+        first, last = (BYPASS_CUT_FIRST, BYPASS_CUT_LAST) if bypass else (RESET_CUT_FIRST, RESET_CUT_LAST)
         for out_cycle in list(self.beams):
-            if out_cycle >= cycle + RESET_CUT_FIRST:
-                if out_cycle <= cycle + RESET_CUT_LAST:
+            if out_cycle >= cycle + first:
+                if out_cycle <= cycle + last:
                     self.beams[out_cycle][2] = True
                 else:
                     del self.beams[out_cycle]
@@ -660,7 +665,7 @@ class Run:
         for cycle in range(stim.end):
             self.cycle = cycle
             while level_index < len(levels) and levels[level_index][0] == cycle:
-                new_core, new_axi = levels[level_index][1]
+                new_core, new_axi, scan = levels[level_index][1]
                 level_index += 1
                 axi_fall = new_axi == 0 and (axi_level == 1 or cycle == 0)
                 core_fall = new_core == 0 and (core_level == 1 or cycle == 0)
@@ -668,7 +673,7 @@ class Run:
                 if axi_fall:
                     self.axi_reset(cycle)
                 if core_fall:
-                    self.core_reset(cycle)
+                    self.core_reset(cycle, scan == 1)
                     if axi_fall and was_pending and self.fork(("both resets cancel", cycle)) == 1:
                         self.cancelled = True
                         self.timelines[REG_STATUS].set(self.status(), cycle, cycle + AXI_RESET_LATE)

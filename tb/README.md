@@ -22,17 +22,32 @@ cell.
 | `+test=phases` | Bursts at 0, +90, -90 and 180 degrees, a zero burst at threshold 0, then good, good and weak bursts |
 | `+test=markers` | First pulse after reset, missing, late, repeated and misplaced markers, delay changes, pulse lengths that are not multiples of 256 rounds |
 | `+test=apply` | Staging writes and apply requests before, at and after triggers |
-| `+test=core_reset` | `rst_n` alone mid-traffic, with a trigger and a read in the first cycle after it, during a status read and during an apply copy |
-| `+test=axi_reset` | `axi_aresetn` alone mid-traffic, during a pending apply and during a status read |
+| `+test=core_reset` | `rst_n` alone mid-traffic, with a trigger and a read in the first cycle after it, during a status read and during an apply copy, and once with `scan_mode` high one cycle before a beam sample |
+| `+test=axi_reset` | `axi_aresetn` alone mid-traffic, during a pending apply, during a status read, and once with `scan_mode` high while a read response is stalled |
 | `+test=both_resets` | Both resets after random traffic, and in either `clk` cycle of one `axi_clk` cycle while an apply is taken |
-| `+test=axi` | Reset values, back-to-back transfers, stalls, address and data order, simultaneous read and write, unused addresses, strobes, read-only registers |
-| `+test=limits` | Clamped buffer delays, negative switch rounds, window 0, late phases, a trigger during solving, misaligned triggers, a pulse too short for a switch |
-| `+test=valids` | Missing samples in and out of bursts, counted, and the count cleared by writes |
+| `+test=axi` | Reset values, back-to-back transfers, stalls, address and data order, a second read or write presented while the first waits for its response, simultaneous read and write, unused addresses, strobes, read-only registers |
+| `+test=limits` | Clamped buffer delays, negative switch rounds, window 0, late phases, a trigger during solving, misaligned triggers, a pulse too short for a switch, every panel's range bit set and cleared at buffer delays of 256 and 255 rounds |
+| `+test=valids` | Missing samples in and out of bursts, counted, the count cleared by writes, and 16,400 beats with every lane missing, so that the count saturates |
 | `+test=workload +seed=2` | The workload with other delays, phases and data |
 
 The workload run prints `FIGURE beam_interval_cycles` (mean spacing of beam
 samples) and `FIGURE latency_cycles` (largest pin-to-beam latency less
 `4 * B_p`). Every run prints `FIGURE cycles`.
+
+## Port checks
+
+Besides the expected values, every run checks these rules at the ports.
+
+| Rule | Judged |
+|---|---|
+| One write and one read in flight | No `AW` or `W` handshake while an earlier write has no `B` handshake, and no `AR` handshake while an earlier read has no `R` handshake |
+| One response per request | Every `B` and `R` handshake belongs to an accepted request, in order, and arrives within the bound of its operation. None is left at the end of the run. |
+| Stable response | `BVALID` and `BRESP`, or `RVALID`, `RDATA` and `RRESP`, hold until the handshake |
+| Register file reset | `AWREADY`, `WREADY`, `BVALID`, `ARREADY` and `RVALID` are low from four `axi_clk` cycles after the first `axi_clk` edge that follows the fall of `axi_aresetn` until two cycles after the pin rises. This allows three cycles of synchronizer delay and one edge for a synchronous clear. With `scan_mode` high they are low from one cycle after that first edge until the rise. |
+| Known outputs | `beam_valid` and the AXI ready and valid outputs are never X or Z on either `clk` edge from the first judged cycle on |
+| Beam hold | The beam ports keep their value between samples |
+
+Transfers lost to a register file reset are accepted only where the operation allows it.
 
 ## Timing conventions
 
@@ -49,19 +64,25 @@ Every file starts with a comment line, then a header word with the record count.
 
 | File | Record fields (bit ranges) |
 |---|---|
-| pins.hex | cycle 175:144, trigger 128, markers 136:129, valid 140:137, explicit data 141, `rst_n` 142, `axi_aresetn` 143, `pnl_q` 127:64, `pnl_i` 63:0 |
-| axi.hex | planned cycle 31:0, bound 63:32, read 64, sequential 65, may be lost 66, address 79:68, strobes 83:80, AW lead 91:84, ready stall 99:92, response 101:100, choice 107:102, write data 159:128, read values 191:160 and 223:192, mask 255:224 |
+| pins.hex | cycle 191:160, repeat 159:145, `scan_mode` 144, trigger 128, markers 136:129, valid 140:137, explicit data 141, `rst_n` 142, `axi_aresetn` 143, `pnl_q` 127:64, `pnl_i` 63:0 |
+| axi.hex | planned cycle 31:0, bound 63:32, read 64, sequential 65, may be lost 66, address 79:68, strobes 83:80, AW lead 91:84, ready stall 99:92, response 101:100, choice 107:102, behind 108, write data 159:128, read values 191:160 and 223:192, mask 255:224 |
 | beam.hex | cycle 31:0, cycle of slot 0 of the round 63:32, optional 64, outcome 65, choice 71:66, `beam_h_i`, `beam_h_q`, `beam_v_i`, `beam_v_q` from bit 72 up, 20 bits each |
 
-The pins header carries the run length (31:0), the data seed (63:32), the data
-shift (71:64) and the first judged cycle (103:72). A cycle without a pin record
-keeps the reset levels, has all lanes valid, no trigger and no marker, and
-carries the default sample of the model's `noise` function.
+The pins header carries the record count (191:160), the run length (31:0), the
+data seed (63:32), the data shift (71:64) and the first judged cycle (103:72). A
+cycle without a pin record keeps the reset and `scan_mode` levels, has all lanes
+valid, no trigger and no marker, and carries the default sample of the model's
+`noise` function. A record with a repeat count also stands for that many
+following cycles, which take its valid bits and levels with no trigger, no
+marker and the default samples.
 
-A sequential operation waits until every earlier one has ended. Any other
-operation must start at its planned cycle, and every transfer must end within
-its bound (16 `axi_clk` cycles plus stalls) of its start. The bench fails a run
-that breaks either rule, because the expected values assume them.
+A sequential operation waits until every earlier one has ended. An operation
+marked behind is presented as soon as it is due, even while the one before it in
+its direction still waits for its response. Any other operation must start at
+its planned cycle, and every transfer must end within its bound (16 `axi_clk`
+cycles plus stalls, and for an operation behind another also that one's bound)
+of its start. The bench fails a run that breaks either rule, because the
+expected values assume them.
 
 ## Free outcomes
 
