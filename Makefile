@@ -8,6 +8,7 @@ all: place
 
 include tb/bench.mk
 include flow/flow.mk
+include scripts/checks.mk
 
 # landing checks: sources and bench, the flow through global placement, and constraints on that database
 test: check-function ci-flow check-early
