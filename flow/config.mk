@@ -1,0 +1,62 @@
+export DESIGN_NAME = mps
+export DESIGN_NICKNAME = mps
+export PLATFORM = ihp-sg13g2
+
+MPS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+MPS_FILE_LIST ?= $(MPS_ROOT)/rtl/files.f
+MPS_FLOORPLAN ?= $(WORK_HOME)/floorplan
+export MPS_ROOT MPS_FLOORPLAN
+
+# sram views
+SRAM_NAME = RM_IHPSG13_1P_256x32_c2_bm_bist
+SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export ADDITIONAL_LEFS = $(SRAM_VIEWS)/lef/$(SRAM_NAME).lef
+export ADDITIONAL_GDS = $(SRAM_VIEWS)/gds/$(SRAM_NAME).gds
+export ADDITIONAL_LIBS = $(SRAM_VIEWS)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_VIEWS)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
+export ADDITIONAL_SLOW_LIBS = $(SRAM_VIEWS)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_VIEWS)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
+export CORNERS = slow fast
+
+# constraints
+export SDC_FILE = $(MPS_ROOT)/constraints/mps_func.sdc
+export MPS_SDC_FILE = $(SDC_FILE)
+export MPS_SCAN_ENABLE_FREE = 1
+
+# synthesis
+MPS_SOURCES = $(shell sed -e 's/\#.*//' -e '/^[[:space:]]*$$/d' $(MPS_FILE_LIST))
+export VERILOG_FILES = $(foreach file,$(MPS_SOURCES),$(if $(filter /%,$(file)),$(file),$(firstword $(wildcard $(dir $(MPS_FILE_LIST))$(file) $(MPS_ROOT)/$(file)))))
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_ARGS = -booth
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# floorplan
+-include $(MPS_FLOORPLAN)/floorplan.mk
+export MAKE_TRACKS = $(MPS_ROOT)/flow/make_tracks.tcl
+export FASTROUTE_TCL = $(MPS_ROOT)/flow/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(MPS_ROOT)/flow/scan_replace.tcl
+export IO_CONSTRAINTS = $(MPS_FLOORPLAN)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(MPS_FLOORPLAN)/macros.tcl
+export TAPCELL_TCL = $(MPS_ROOT)/flow/tapcell.tcl
+export PDN_TCL = $(MPS_ROOT)/flow/pdn.tcl
+export MIN_ROUTING_LAYER = Metal1
+export MAX_ROUTING_LAYER = Metal5
+
+# placement
+export PLACE_DENSITY = 0.68
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(MPS_ROOT)/flow/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(MPS_ROOT)/flow/detail_place.tcl
+export MPS_SCAN_CHAINS = 6
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(MPS_ROOT)/flow/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.03
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(MPS_ROOT)/flow/global_route.tcl

@@ -1,0 +1,9 @@
+# setup repair on the legal placement, ahead of the clock tree
+estimate_parasitics -placement
+repair_timing_helper -setup
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# new buffers need their supplies
+global_connect

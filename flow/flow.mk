@@ -1,0 +1,55 @@
+FLOW_HOME ?= /opt/orfs/flow
+MPS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+MPS_FILE_LIST ?= $(MPS_ROOT)/rtl/files.f
+MPS_CORES ?= 8
+MPS_WORK ?= $(MPS_ROOT)/build/flow
+MPS_CI_WORK ?= $(MPS_ROOT)/build/ci-flow
+
+mps_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(MPS_ROOT)/flow/config.mk WORK_HOME=$(1) MPS_FLOORPLAN=$(1)/floorplan \
+	MPS_FILE_LIST=$(MPS_FILE_LIST) NUM_CORES=$(MPS_CORES)
+mps_results = $(1)/results/ihp-sg13g2/mps/base
+mps_reports = $(1)/reports/ihp-sg13g2/mps/base
+
+# floorplan generator, and the checks of a database against the floorplan and the constraints
+mps_plan = openroad -python -exit $(MPS_ROOT)/flow/floorplan.py \
+	--db $(call mps_results,$(1))/1_synth.odb --out $(1)/floorplan
+mps_check = openroad -python -exit $(MPS_ROOT)/scripts/check_floorplan.py \
+	--db $(call mps_results,$(1))/$(2) --plan $(1)/floorplan/plan.json --pins $(1)/floorplan/pins.txt \
+	--config $(MPS_ROOT)/flow/config.mk > $(call mps_reports,$(1))/check_floorplan.txt 2>&1; \
+	status=$$?; cat $(call mps_reports,$(1))/check_floorplan.txt; exit $$status
+mps_constraints = MPS_DB=$(call mps_results,$(1))/$(2) MPS_SDC_FILE=$(MPS_ROOT)/constraints/$(3) $(4) \
+	openroad -no_init -exit $(MPS_ROOT)/flow/ci_checks.tcl > $(call mps_reports,$(1))/ci_checks_$(5).txt 2>&1; \
+	status=$$?; grep -v "^\[INFO" $(call mps_reports,$(1))/ci_checks_$(5).txt; exit $$status
+
+.PHONY: synth floorplan place ci-flow
+
+synth:
+	$(call mps_orfs,$(MPS_WORK)) synth
+	MPS_DB=$(call mps_results,$(MPS_WORK))/1_synth.odb MPS_STAT=$(call mps_reports,$(MPS_WORK))/synth_stat.txt \
+		openroad -no_init -exit $(MPS_ROOT)/flow/synth_report.tcl > $(call mps_reports,$(MPS_WORK))/synth_cells.txt
+	cat $(call mps_reports,$(MPS_WORK))/synth_cells.txt
+
+floorplan: synth
+	$(call mps_plan,$(MPS_WORK))
+	$(call mps_orfs,$(MPS_WORK)) floorplan
+
+place: floorplan
+	$(call mps_orfs,$(MPS_WORK)) place
+	$(call mps_check,$(MPS_WORK),3_place.odb)
+	MPS_DB=$(call mps_results,$(MPS_WORK))/3_place.odb MPS_SDC_FILE=$(MPS_ROOT)/constraints/mps_func.sdc \
+		MPS_SCAN_ENABLE_FREE=1 openroad -no_init -threads $(MPS_CORES) -exit $(MPS_ROOT)/flow/timing_report.tcl \
+		> $(call mps_reports,$(MPS_WORK))/timing_3_place.txt
+	MPS_DB=$(call mps_results,$(MPS_WORK))/3_place.odb MPS_IMAGE=$(call mps_reports,$(MPS_WORK))/3_place.png \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(MPS_ROOT)/flow/layout_image.tcl
+
+# through global placement, then the constraints of the flow and of both modes, the macros,
+# the supplies and the floorplan and scan targets
+ci-flow:
+	$(call mps_orfs,$(MPS_CI_WORK)) synth
+	$(call mps_plan,$(MPS_CI_WORK))
+	$(call mps_orfs,$(MPS_CI_WORK)) $(call mps_results,$(MPS_CI_WORK))/3_3_place_gp.odb
+	$(call mps_constraints,$(MPS_CI_WORK),3_3_place_gp.odb,mps_func.sdc,MPS_SCAN_ENABLE_FREE=1,flow)
+	$(call mps_constraints,$(MPS_CI_WORK),3_3_place_gp.odb,mps_func.sdc,,func)
+	$(call mps_constraints,$(MPS_CI_WORK),3_3_place_gp.odb,mps_shift.sdc,,shift)
+	$(call mps_check,$(MPS_CI_WORK),3_3_place_gp.odb)
