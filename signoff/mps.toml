@@ -18,6 +18,30 @@ sdc = ["constraints/mps_func.sdc"]
 name = "shift"
 sdc = ["constraints/mps_shift.sdc"]
 
+# ports that the specification's budgets leave out: the resets take the budget of the interface
+# they come with, scan ports a budget of their own, and shift mode a floor under every port
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 2.55]
+
+[[timing.port]]
+name = "axi_aresetn"
+modes = ["func"]
+input_ns = [0.0, 7.3]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
