@@ -53,8 +53,8 @@ Port budgets
 ------------
 
 The block is signed off with the budgets below. Every minimum delay is 0 ns.
-The ``s_axi_`` ports are timed against ``axi_clk`` and every other signal port
-against ``clk``.
+The ``s_axi_`` ports and ``axi_aresetn`` are timed against ``axi_clk`` and
+every other signal port against ``clk``.
 
 .. list-table::
    :header-rows: 1

@@ -44,6 +44,9 @@ export MIN_ROUTING_LAYER = Metal1
 export MAX_ROUTING_LAYER = Metal5
 
 # placement
+# The chains are stitched after global placement, so the timing-driven placer runs before any
+# scan net exists. A density of 0.68 keeps the logic together, where 0.55 spread it over the
+# whole field and left the placed slack at -0.5 ns.
 export PLACE_DENSITY = 0.68
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

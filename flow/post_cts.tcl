@@ -6,3 +6,6 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+# new buffers need their supplies
+global_connect

@@ -11,7 +11,7 @@ foreach clock [all_clocks] {
 }
 puts "Scan cells by clock: $counts"
 
-# the longest chain that gives exactly the planned number of chains, each in one domain
+# the shortest chain length that gives exactly the planned number of chains, each in one domain
 set chains $::env(MPS_SCAN_CHAINS)
 set total [tcl::mathop::+ {*}[dict values $counts]]
 set length [expr {($total + $chains - 1) / $chains}]

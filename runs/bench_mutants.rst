@@ -1,0 +1,44 @@
+Bench, coverage and mutants
+===========================
+
+The first ``signoff run signoff/mps.toml --only mutants,coverage`` on commit
+``2c46e90`` passed both checks but left five survivors::
+
+    survivor 8 (all): rtl/mps_regs.sv:137: regs.rvalid_next stuck at 0 in '!rvalid_next'
+    survivor 14 (all): rtl/mps_reset_sync.sv:17: axi_reset_sync.scan_mode stuck at 0
+    survivor 18 (all): rtl/mps_pulse_control.sv:181: bit 12 of a constant inverted
+    survivor 91 (control): rtl/mps_marker_timing.sv:54: switch_strobe[3] inverted
+    survivor 92 (control): rtl/mps_regs.sv:137: '!rvalid_next' stuck at 1
+
+Each showed a gap in the bench, and the RTL was left as it was.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - What it changes at the ports
+     - Bench change
+   * - 8, 92
+     - ARREADY returns while RVALID waits, so a second read is taken and the
+       first response is overwritten
+     - ``+test=axi`` offers a second read while RREADY holds the first, and
+       counts one response per request
+   * - 14
+     - the register-file reset waits for its synchronizer in scan mode
+     - ``+test=axi_reset`` and ``+test=core_reset`` assert each reset with
+       ``scan_mode`` high and check that it acts at once
+   * - 18
+     - the missing-sample count saturates at a wrong value
+     - ``+test=valids`` sends 16,400 beats with every lane missing
+   * - 91
+     - panel 6's range bit follows the wrong strobe
+     - ``+test=limits`` sets and clears every panel's range bit
+
+The run on commit ``84c1938`` caught 30 of 30 mutants over all modules and 20
+of 20 in control logic, with coverage at 100% of lines (491) and branches
+(229). The eleven runs take 1.8 s together; the bench build takes about 20 s.
+The bench reports ``FIGURE beam_interval_cycles 4.00`` and ``FIGURE
+latency_cycles 14`` in the workload runs.
+
+Not run yet: gate-level simulation (needs the final netlist), and coverage in
+CI, which starts at RTL freeze.

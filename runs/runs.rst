@@ -1,0 +1,69 @@
+Runs
+====
+
+Each row is one run of the flow on the full design. Slack is at the slow
+corner (1.08 V, 125 C) with the sign-off constraints of the func mode, 5%
+derate and 0.22 ns setup uncertainty, ideal clocks and parasitics estimated
+from placement. Hold before the clock tree is not meaningful and is given only
+for completeness. Area is standard-cell area without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - synth-1
+     - ``2c46e90``
+     - synthesis, stock multipliers
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 44,107
+     - 688,866
+   * - place-4
+     - ``2c46e90``
+     - detailed placement, stock multipliers
+     - -0.073
+     - -0.47
+     - -0.565
+     - not routed
+     - not routed
+     - 
+     - 
+   * - synth-5
+     - ``2c46e90``
+     - synthesis, Booth multipliers
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 37,754
+     - 622,020
+   * - place-5
+     - ``2c46e90``
+     - detailed placement, Booth multipliers
+     - -0.117
+     - -1.72
+     - -0.561
+     - not routed
+     - not routed
+     - 47,228
+     - 788,779
+
+Records
+-------
+
+- Trial synthesis and the rotator lane count (synth-1, synth-5)
+- First placements (place-1 to place-5)
+- Bench, coverage and mutants
