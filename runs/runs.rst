@@ -67,3 +67,4 @@ Records
 - Trial synthesis and the rotator lane count (synth-1, synth-5)
 - First placements (place-1 to place-5)
 - Bench, coverage and mutants
+- Floorplan generator and landing checks on bad inputs
