@@ -431,6 +431,12 @@ by 1,311 um gives a core of about 1,932 by 1,276 um. The outline is fixed at
 RTL freeze from the trial synthesis area and then becomes one of the
 specification's limits.
 
+The trial synthesis gave 0.622 mm2 of standard cells, a quarter above the
+estimate. The floorplan script then derives a die of 2,069.76 by 1,379.70 um
+and a core of 2,034.24 by 1,341.90 um, with margins of 17.76 and 18.90 um that
+put the core on the site and row grid (run place-5). These figures stand until
+RTL freeze.
+
 SRAM field
 ~~~~~~~~~~
 
@@ -451,7 +457,8 @@ the field is about 640 um tall.
 
 The floorplan script derives every channel from the outline and fails when the
 field does not fit with channels of at least 60 um, which is a core width below
-1,847 um.
+1,847 um. At the outline of run place-5 the vertical channels are 122.4 um and
+the pin channels 85.3 um, with a halo of 10 um round each macro.
 
 Pin channels and routing
 ~~~~~~~~~~~~~~~~~~~~~~~~
