@@ -51,7 +51,7 @@ for completeness. Area is standard-cell area without macros.
      - 37,754
      - 622,020
    * - place-5
-     - ``2c46e90``
+     - ``e2c41d2``
      - detailed placement, Booth multipliers
      - -0.117
      - -1.72

@@ -11,7 +11,7 @@ synchronous half-rate clock.
 
 ![Placed block, run place-5](doc/images/mps_placed.png)
 
-The picture is the placed database of run place-5 (commit `2c46e90`): the
+The picture is the placed database of run place-5 (commit `e2c41d2`): the
 logic field under the north pins, the 16 SRAMs in four columns and two bands
 in the south half, and the TopMetal1 supply straps running north to south.
 
@@ -22,9 +22,9 @@ records. Slack figures before the clock tree are estimates from placement.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 7.27 ns, setup uncertainty 0.22 ns, hold 0.05 ns, 5% derate | WNS -0.117 ns, TNS -1.72 ns at the slow corner, placed, ideal clocks | place-5, `2c46e90` |
-| Placed timing before routing | within about 5% of the period (WNS no worse than -0.36 ns) | -0.117 ns | place-5, `2c46e90` |
-| AXI4-Lite clock | 14.55 ns at most, 14.54 ns in the SDC | timed with the core clock, no violation | place-5, `2c46e90` |
+| Core clock | 7.27 ns, setup uncertainty 0.22 ns, hold 0.05 ns, 5% derate | WNS -0.117 ns, TNS -1.72 ns at the slow corner, placed, ideal clocks | place-5, `e2c41d2` |
+| Placed timing before routing | within about 5% of the period (WNS no worse than -0.36 ns) | -0.117 ns | place-5, `e2c41d2` |
+| AXI4-Lite clock | 14.55 ns at most, 14.54 ns in the SDC | timed with the core clock, no violation | place-5, `e2c41d2` |
 | Port budgets | pnl_* 2.55 ns in, beam_* 2.9 ns out, s_axi_* 7.3 ns both ways | in the SDC through `at_mean_arrival`; early sign-off sdc check passes | CI early run |
 | Throughput | one beam sample every 4 cycles | 4.00 cycles (`bench_beam_interval_cycles`) | bench workload, `84c1938` |
 | Latency | at most 18 cycles plus 4 B_p | 14 cycles (`bench_latency_cycles`) | bench workload, `84c1938` |
@@ -101,5 +101,6 @@ committed files.
 | `doc/` | Specification, interface, design review, integration notes |
 | `runs/` | Run table and records |
 
-Figures in this file come from commits `2c46e90` (placement) and `84c1938`
-(bench).
+Figures in this file come from commits `e2c41d2` (placement, whose RTL is that
+of `2c46e90`) and `84c1938` (bench). The landing checks last passed on
+`451d83c`.
