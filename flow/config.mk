@@ -55,11 +55,16 @@ export POST_DETAIL_PLACE_TCL = $(MPS_ROOT)/flow/detail_place.tcl
 export MPS_SCAN_CHAINS = 6
 
 # clock tree
-export CTS_CLUSTER_SIZE = 8
+# Six sinks a leaf, below the fanout limit of 8, so that an ECO flop can join a pin channel leaf.
+export CTS_CLUSTER_SIZE = 6
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(MPS_ROOT)/flow/pre_cts.tcl
 export POST_CTS_TCL = $(MPS_ROOT)/flow/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.03
+export HOLD_SLACK_MARGIN = 0.05
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(MPS_ROOT)/flow/global_route.tcl
+
+# finishing
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -53,3 +53,18 @@ ci-flow:
 	$(call mps_constraints,$(MPS_CI_WORK),3_3_place_gp.odb,mps_func.sdc,,func)
 	$(call mps_constraints,$(MPS_CI_WORK),3_3_place_gp.odb,mps_shift.sdc,,shift)
 	$(call mps_check,$(MPS_CI_WORK),3_3_place_gp.odb)
+
+# clock tree, routing and the final database and layout, each from the stage before it as ORFS keeps it
+.PHONY: cts grt route final
+
+cts:
+	$(call mps_orfs,$(MPS_WORK)) cts
+
+grt:
+	$(call mps_orfs,$(MPS_WORK)) grt
+
+route:
+	$(call mps_orfs,$(MPS_WORK)) route
+
+final:
+	$(call mps_orfs,$(MPS_WORK)) finish

@@ -40,5 +40,12 @@ of 20 in control logic, with coverage at 100% of lines (491) and branches
 The bench reports ``FIGURE beam_interval_cycles 4.00`` and ``FIGURE
 latency_cycles 14`` in the workload runs.
 
-Not run yet: gate-level simulation (needs the final netlist), and coverage in
-CI, which starts at RTL freeze.
+``signoff run --only size,gatesim`` on the synthesized netlist of place-5
+(``e2c41d2``) passed the size check (47,027 cells, under 1.5 times the planned
+size) and every run on that netlist, from three random starts and from all
+ones. Its final-netlist half failed because there is no routed database yet::
+
+    error final/build: files.odb: there is no file build/flow/results/ihp-sg13g2/mps/base/6_final.odb
+
+Not run yet: gate-level simulation of the final netlist, and coverage in CI,
+which starts at RTL freeze.
