@@ -7,7 +7,31 @@ source $::env(MPS_SDC_FILE)
 estimate_parasitics -placement
 
 # a setup margin, because global route reads setup worse than the placement estimate
-repair_timing_helper -setup_margin 0.1
+repair_timing_helper -setup -setup_margin 0.1
+
+# Setup repair strings long chains of single buf_1 rebuffers on side paths and then fails on
+# them, so every rebuffer that drives or is driven by another rebuffer is removed again.
+set chain {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match rebuffer* [$inst getName]]} continue
+  set output [[$inst findITerm X] getNet]
+  set input [[$inst findITerm A] getNet]
+  set linked 0
+  foreach iterm [$output getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [string match rebuffer* [[$iterm getInst] getName]]} { set linked 1 }
+  }
+  set driver [$input getFirstOutput]
+  if {$driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]]} { set linked 1 }
+  if {$linked} { lappend chain [$inst getName] }
+}
+puts "rebuffers in chains: [llength $chain]"
+if {[llength $chain]} {
+  remove_buffers {*}$chain
+  estimate_parasitics -placement
+  repair_timing_helper -setup -setup_margin 0.1 -skip_buffering
+}
+
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
