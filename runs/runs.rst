@@ -60,6 +60,16 @@ for completeness. Area is standard-cell area without macros.
      - not routed
      - 47,228
      - 788,779
+   * - cts-1
+     - ``11047b4`` less rebuffer removal
+     - clock tree, global route (no detailed route)
+     - -3.005
+     - -77.0
+     - +0.047 (fast)
+     - 0
+     - not routed
+     - 51,261
+     - 898,404
 
 Records
 -------
@@ -68,3 +78,4 @@ Records
 - First placements (place-1 to place-5)
 - Bench, coverage and mutants
 - Floorplan generator and landing checks on bad inputs
+- Clock tree and global route, first run (cts-1)

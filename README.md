@@ -32,6 +32,9 @@ records. Slack figures before the clock tree are estimates from placement.
 | Outline | 3:2, north edge long | die 2,069.76 x 1,379.70 um (derived, not yet frozen) | place-5 |
 | Pins | 346 on the north edge in the hub's order | 346, order checked | place-5, floorplan check |
 | Size | about 34,000 cells as placed | 47,228 placed standard cells (`LANES = 4`) | place-5 |
+| SRAM clock lead | at least 1.0 ns before the address and write registers, slow corner | 1.579 ns (fast 0.768 ns), SRAM input hold +0.75 / +0.40 ns | cts-1 |
+| Global route | no overflow | 0 on every layer | cts-1 |
+| Setup after the clock tree | 0 ns | -3.005 ns, from repair buffer chains | cts-1 |
 | Static IR drop | 3% per rail | not yet measured | |
 | Sign-off | SIGNOFF PASS | not yet run in full | |
 
@@ -50,8 +53,11 @@ Closed:
   landing checks.
 
 Open:
-- Clock trees (with the SRAM clock branch ahead of the registers), routing,
-  GDS, and a whole `signoff run`. Nothing is signed off.
+- The clock trees are built (run cts-1, with the SRAM clock branch 1.58 ns
+  ahead of the SRAM input registers and no global-route overflow), but setup
+  after the tree is -3.0 ns because repair strung buffer chains on side
+  paths. The fixed run, detailed routing, GDS and a whole `signoff run` are
+  still to come. Nothing is signed off.
 - RTL freeze and the outline as a limit.
 - The ECO revision (panel drop-out blanking).
 - The reset pins are timed as synchronous inputs with a budget. The
