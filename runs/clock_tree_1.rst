@@ -1,8 +1,8 @@
 Clock tree and global route, first run
 ======================================
 
-Run cts-1 built the clock trees on the place-5 database (flow of commit
-``11047b4`` without its rebuffer removal, which came after this run) and took
+Run cts-1 built the clock trees on the place-5 database (with the
+clock-tree scripts as they stood before commit ``11047b4``) and took
 it through global routing. It decided the SRAM clock branch and showed the
 next fault to fix.
 
@@ -90,8 +90,17 @@ gate's enable: the tree builder gives the clock gates a shallow tree of their
 own (depth 7) while registers sit at depth 12 to 13, so gate enables lose
 about 1 ns. The post-tree script now repairs setup, removes every rebuffer
 that drives or is driven by another, repairs setup again without buffering,
-and repairs hold last. That run (cts-2) was still running when this was
-written.
+and repairs hold last.
+
+Two more faults showed in the tree of cts-1: the root delay cell drove the
+whole root wire, with 0.84 ns of slew at its load, and the clock net behind
+one correlator clock gate had 16 sinks, over the fanout limit of 8. A second
+run was stopped when they were found. The committed scripts put the root
+delay ahead of a root buffer and split clock nets of more than 8 sinks. With
+them, run cts-3 gave a slow-corner SRAM lead of 1.145 ns and ``axi_clk``
+within 0.03 ns of ``clk`` (mean arrivals 3.27 and 3.30 ns), and its setup
+repair had reached -0.170 ns from -0.766 ns when this was written. Its final
+figures and its global route are still to be recorded.
 
 Global route
 ------------

@@ -61,7 +61,7 @@ for completeness. Area is standard-cell area without macros.
      - 47,228
      - 788,779
    * - cts-1
-     - ``11047b4`` less rebuffer removal
+     - before ``11047b4``
      - clock tree, global route (no detailed route)
      - -3.005
      - -77.0
