@@ -109,5 +109,5 @@ committed files.
 
 Figures in this file come from commits `e2c41d2` (placement, whose RTL is that
 of `2c46e90`) and `84c1938` (bench). The landing checks last ran in
-full on `bbaf549`; the commits after it change documents and the pending
-list only.
+full on `11047b4`; the commits after it change documents and run records
+only.
