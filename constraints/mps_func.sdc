@@ -42,16 +42,16 @@ set_load 0.020 [get_ports s_axi_*]
 set core_clock [at_mean_arrival clk]
 set register_clock [at_mean_arrival axi_clk]
 
-# panel ingress and core reset
-set_input_delay {*}$core_clock -min 0.0 [get_ports {pnl_* rst_n}]
-set_input_delay {*}$core_clock -max 2.55 [get_ports {pnl_* rst_n}]
+# panel ingress
+set_input_delay {*}$core_clock -min 0.0 [get_ports pnl_*]
+set_input_delay {*}$core_clock -max 2.55 [get_ports pnl_*]
 
 # beam output
 set_output_delay {*}$core_clock -min 0.0 [get_ports beam_*]
 set_output_delay {*}$core_clock -max 2.9 [get_ports beam_*]
 
 # register port and register file reset
-set axi_inputs [get_ports -filter "direction == input" {s_axi_* axi_aresetn}]
+set axi_inputs [get_ports -filter "direction == input" s_axi_*]
 set axi_outputs [get_ports -filter "direction == output" s_axi_*]
 set_input_delay {*}$register_clock -min 0.0 $axi_inputs
 set_input_delay {*}$register_clock -max 7.3 $axi_inputs
@@ -63,3 +63,13 @@ set_input_delay {*}$core_clock -min 0.0 [get_ports {scan_in[*] scan_en scan_mode
 set_input_delay {*}$core_clock -max 2.0 [get_ports {scan_in[*] scan_en scan_mode}]
 set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_clock -max 2.0 [get_ports {scan_out[*]}]
+
+# resets: the interface lets rst_n and axi_aresetn change at any time, so each goes only to the
+# first stage of its own two-stage synchronizer (scan_mode low) and is timed as an asynchronous input
+# max delay: a bound on the wire from the pin to the synchronizer's first stage, without clock
+# latency, so that the pin reaches it well within one cycle of the synchronizer's clock
+set_max_delay -ignore_clock_latency 5.0 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency 10.0 -from [get_ports axi_aresetn]
+# false path (hold only): an asynchronous input has no hold relation with the synchronizer's clock;
+# the two stages resolve a change that falls in the capture window
+set_false_path -hold -from [get_ports {rst_n axi_aresetn}]

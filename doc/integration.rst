@@ -23,7 +23,10 @@ Resets
 
 ``rst_n`` resets the core and ``axi_aresetn`` the register file. Each passes a
 two-stage synchronizer of its own clock on both edges, so the clock must run
-for the whole reset. Each reset may be used alone. The effect of each and its
+for the whole reset. Both pins are asynchronous inputs and may change at any
+time. The block bounds the wire from each pin to its synchronizer (5 ns for
+``rst_n``, 10 ns for ``axi_aresetn``), so the chip needs no timed reset tree to
+the block. Each reset may be used alone. The effect of each and its
 least length are given under Resets in the interface specification. The levels
 of the scan ports in functional operation are given under Ports in the same
 document.
@@ -53,8 +56,9 @@ Port budgets
 ------------
 
 The block is signed off with the budgets below. Every minimum delay is 0 ns.
-The ``s_axi_`` ports and ``axi_aresetn`` are timed against ``axi_clk`` and
-every other signal port against ``clk``.
+The ``s_axi_`` ports are timed against ``axi_clk`` and every other
+synchronous signal port against ``clk``. The two reset pins have no budget, as
+described under Resets.
 
 .. list-table::
    :header-rows: 1

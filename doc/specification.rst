@@ -398,10 +398,13 @@ ns after the launching ``axi_clk`` edge. Every AXI input lands in an
 ``axi_clk`` register first and every AXI output comes from one.
 
 ``rst_n`` and ``axi_aresetn`` pass a two-stage synchronizer on their own clock
-for both assertion and release. Every path from a reset, and every path between
-the domains during reset, is thereby a timed synchronous path. The effect of
-each reset alone and its least length are given under Resets in the interface
-specification.
+for both assertion and release. The pins may change at any time, so each is an
+asynchronous input that reaches only the first stage of its synchronizer. The
+constraints bound that wire (5 ns for ``rst_n``, 10 ns for ``axi_aresetn``,
+without clock latency) and give it no hold check. Every path from a
+synchronized reset, and every path between the domains during reset, is a
+timed synchronous path. The effect of each reset alone and its least length are
+given under Resets in the interface specification.
 
 The modes are ``func`` and ``shift``. In ``shift``, ``scan_mode`` and
 ``scan_en`` are high and both clocks run at 40 ns. ``scan_mode`` bypasses the

@@ -18,18 +18,8 @@ sdc = ["constraints/mps_func.sdc"]
 name = "shift"
 sdc = ["constraints/mps_shift.sdc"]
 
-# ports that the specification's budgets leave out: the resets take the budget of the interface
-# they come with, scan ports a budget of their own, and shift mode a floor under every port
-[[timing.port]]
-name = "rst_n"
-modes = ["func"]
-input_ns = [0.0, 2.55]
-
-[[timing.port]]
-name = "axi_aresetn"
-modes = ["func"]
-input_ns = [0.0, 7.3]
-
+# ports that the specification's budgets leave out: scan ports a budget of their own, and shift
+# mode a floor under every port (the resets are asynchronous inputs, see the crossings below)
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
@@ -52,3 +42,17 @@ reason = "scan chains are stitched after global placement"
 what = "constant_output"
 names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "OKAY and SLVERR both have bit 0 low, so the response's low bit is never driven high"
+
+# resets: the interface lets both reset pins change at any time; each reaches only its own
+# two-stage synchronizer while scan_mode is low
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_aresetn"]
+modes = ["func"]
+reason = "asynchronous reset pins, each retimed by a two-stage synchronizer on its own clock (core_reset_sync on clk, axi_reset_sync on axi_clk)"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axi_aresetn"]
+modes = ["shift"]
+reason = "shift holds scan_mode high, which bypasses the synchronizers so that the tester drives the registers' resets directly, as a synchronous input with its port budget"
