@@ -14,7 +14,26 @@ include scripts/checks.mk
 test: check-function ci-flow check-early
 
 check-function:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/function -j $(JOBS)
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(JOBS)
 
 check-early:
 	$(SIGNOFF) --early build/ci-flow/results/ihp-sg13g2/mps/base/3_3_place_gp.odb --out build/signoff/early -j $(JOBS)
+
+# the whole level from a clean checkout: the layout to GDS, the whole sign-off run in both modes,
+# then the project's own checks; every step runs, and the target fails if any of them fails
+SIGNOFF_OUT ?= build/signoff/mps
+
+.PHONY: layout signoff
+
+layout:
+	$(MAKE) place
+	$(MAKE) cts
+	$(MAKE) grt
+	$(MAKE) route
+	$(MAKE) final
+
+signoff: layout
+	status=0; \
+	$(SIGNOFF) --out $(SIGNOFF_OUT) -j $(JOBS) || status=1; \
+	$(MAKE) -k own-checks SIGNOFF_OUT=$(SIGNOFF_OUT) || status=1; \
+	exit $$status

@@ -1,4 +1,5 @@
-# own checks beside signoff: reset X on the RTL, scan shift on the placed netlist
+# own checks beside signoff: reset X on the RTL, scan shift on the placed netlist, and on the final
+# layout the scan chains, clock trees, TopMetal2 and the floorplan targets
 
 CHECKS_DIR ?= build/checks
 SCAN_DB ?= build/flow/results/ihp-sg13g2/mps/base/3_place.odb
@@ -10,3 +11,19 @@ check-reset-x:
 
 check-scan:
 	python3 scripts/check_scan.py --db $(SCAN_DB) --out $(CHECKS_DIR)/scan
+
+MPS_FINAL ?= build/flow/results/ihp-sg13g2/mps/base
+MPS_PLAN ?= build/flow/floorplan
+
+.PHONY: own-checks check-final-scan check-final-floorplan
+
+own-checks: check-reset-x check-final-scan check-final-floorplan
+
+check-final-scan:
+	$(MAKE) check-scan SCAN_DB=$(MPS_FINAL)/6_final.odb CHECKS_DIR=$(CHECKS_DIR)/final
+
+check-final-floorplan:
+	mkdir -p $(CHECKS_DIR)/final
+	openroad -python -exit scripts/check_floorplan.py --db $(MPS_FINAL)/6_final.odb --plan $(MPS_PLAN)/plan.json \
+		--pins $(MPS_PLAN)/pins.txt --config flow/config.mk > $(CHECKS_DIR)/final/check_floorplan.txt 2>&1; \
+		status=$$?; cat $(CHECKS_DIR)/final/check_floorplan.txt; exit $$status
