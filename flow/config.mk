@@ -18,6 +18,10 @@ export ADDITIONAL_SLOW_LIBS = $(SRAM_VIEWS)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_VIEWS)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
 export CORNERS = slow fast
 
+# the stock metrics reports take minutes a stage at this size; flow/timing_report.tcl and
+# flow/clock_report.tcl give the figures that the run records use
+export SKIP_REPORT_METRICS = 1
+
 # constraints
 export SDC_FILE = $(MPS_ROOT)/constraints/mps_func.sdc
 export MPS_SDC_FILE = $(SDC_FILE)

@@ -2,6 +2,7 @@ FLOW_HOME ?= /opt/orfs/flow
 MPS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 MPS_FILE_LIST ?= $(MPS_ROOT)/rtl/files.f
 MPS_CORES ?= 8
+MPS_ROUTE_CORES ?= 12
 MPS_WORK ?= $(MPS_ROOT)/build/flow
 MPS_CI_WORK ?= $(MPS_ROOT)/build/ci-flow
 
@@ -63,8 +64,9 @@ cts:
 grt:
 	$(call mps_orfs,$(MPS_WORK)) grt
 
+# detailed routing is most of the run, so it gets more threads; each stage keeps its own fixed count
 route:
-	$(call mps_orfs,$(MPS_WORK)) route
+	$(call mps_orfs,$(MPS_WORK)) NUM_CORES=$(MPS_ROUTE_CORES) route
 
 final:
 	$(call mps_orfs,$(MPS_WORK)) finish

@@ -6,8 +6,10 @@ set ::clock_tree_built 1
 source $::env(MPS_SDC_FILE)
 estimate_parasitics -placement
 
-# a setup margin, because global route reads setup worse than the placement estimate
-repair_timing_helper -setup -setup_margin 0.1
+# a setup margin, because global route reads setup worse than the placement estimate; the
+# iteration bound stops repair once it only strings buffers (run cts-3 held -0.17 ns against the
+# margin from iteration 200 to 560, twelve minutes)
+repair_timing_helper -setup -setup_margin 0.1 -max_iterations 250
 
 # Setup repair strings long chains of single buf_1 rebuffers on side paths and then fails on
 # them, so every rebuffer that drives or is driven by another rebuffer is removed again.
@@ -28,7 +30,7 @@ puts "rebuffers in chains: [llength $chain]"
 if {[llength $chain]} {
   remove_buffers {*}$chain
   estimate_parasitics -placement
-  repair_timing_helper -setup -setup_margin 0.1 -skip_buffering
+  repair_timing_helper -setup -setup_margin 0.1 -skip_buffering -max_iterations 150
 }
 
 repair_timing_helper -hold
