@@ -17,7 +17,7 @@ MPS_PLAN ?= build/flow/floorplan
 
 .PHONY: own-checks check-final-scan check-final-floorplan
 
-own-checks: check-reset-x check-final-scan check-final-floorplan
+own-checks: check-reset-x check-final-scan check-final-floorplan check-final-clock check-final-topmetal2
 
 check-final-scan:
 	$(MAKE) check-scan SCAN_DB=$(MPS_FINAL)/6_final.odb CHECKS_DIR=$(CHECKS_DIR)/final
@@ -27,3 +27,24 @@ check-final-floorplan:
 	openroad -python -exit scripts/check_floorplan.py --db $(MPS_FINAL)/6_final.odb --plan $(MPS_PLAN)/plan.json \
 		--pins $(MPS_PLAN)/pins.txt --config flow/config.mk > $(CHECKS_DIR)/final/check_floorplan.txt 2>&1; \
 		status=$$?; cat $(CHECKS_DIR)/final/check_floorplan.txt; exit $$status
+
+# clock trees at each corner and mode, on the parasitics that sign-off extracted
+SIGNOFF_OUT ?= build/signoff/mps
+CLOCK_RUNS = slow-func fast-func slow-shift fast-shift
+PYTHON_EXE ?= python3
+
+.PHONY: check-final-clock $(addprefix check-final-clock-,$(CLOCK_RUNS)) check-final-topmetal2
+
+check-final-clock: $(addprefix check-final-clock-,$(CLOCK_RUNS))
+
+$(addprefix check-final-clock-,$(CLOCK_RUNS)): check-final-clock-%:
+	mkdir -p $(CHECKS_DIR)/final
+	MPS_DB=$(MPS_FINAL)/6_final.odb MPS_CORNER=$(word 1,$(subst -, ,$*)) MPS_MODE=$(word 2,$(subst -, ,$*)) \
+		MPS_SPEF=$(SIGNOFF_OUT)/parasitics/$(word 1,$(subst -, ,$*)).spef openroad -no_init -threads 2 -exit scripts/check_clock.tcl \
+		> $(CHECKS_DIR)/final/check_clock_$*.txt 2>&1; \
+		status=$$?; grep -Ev '^(OpenROAD|Features|This program|Components|\[INFO)' $(CHECKS_DIR)/final/check_clock_$*.txt; exit $$status
+
+check-final-topmetal2:
+	mkdir -p $(CHECKS_DIR)/final
+	$(PYTHON_EXE) scripts/check_topmetal2.py --gds $(MPS_FINAL)/6_final.gds --top mps > $(CHECKS_DIR)/final/check_topmetal2.txt 2>&1; \
+		status=$$?; cat $(CHECKS_DIR)/final/check_topmetal2.txt; exit $$status
