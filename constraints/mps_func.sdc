@@ -66,6 +66,9 @@ set_output_delay {*}$core_clock -max 2.0 [get_ports {scan_out[*]}]
 
 # resets: the interface lets rst_n and axi_aresetn change at any time, so each goes only to the
 # first stage of its own two-stage synchronizer (scan_mode low) and is timed as an asynchronous input
+# a zero input delay gives each pin an arrival, without which the bound below times nothing
+set_input_delay {*}$core_clock 0.0 [get_ports rst_n]
+set_input_delay {*}$register_clock 0.0 [get_ports axi_aresetn]
 # max delay: a bound on the wire from the pin to the synchronizer's first stage, without clock
 # latency, so that the pin reaches it well within one cycle of the synchronizer's clock
 set_max_delay -ignore_clock_latency 5.0 -from [get_ports rst_n]
