@@ -68,7 +68,12 @@ export POST_CTS_TCL = $(MPS_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
 
 # routing
+# Repair at global route is left to the timing ECO on the routed database, which reads extracted
+# parasitics. In run grt-4 it took 24 minutes against a global-route estimate 0.64 ns worse than
+# the tree's, and the incremental route after it then stopped on congestion (GRT-0116) over the
+# SRAMs, where no vertical track is free.
 export PRE_GLOBAL_ROUTE_TCL = $(MPS_ROOT)/flow/global_route.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # finishing
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

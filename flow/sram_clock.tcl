@@ -12,7 +12,8 @@ proc add_buffer {master name x y input_net} {
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   $inst setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
   $inst setPlacementStatus PLACED
-  set output [odb::dbNet_create $block $name]
+  # a net may not share its instance's name in the Verilog netlist
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   [$inst findITerm A] connect $input_net
   [$inst findITerm X] connect $output
@@ -36,7 +37,7 @@ proc insert_root_delay {port_net master name x y} {
 
 proc remove_root_delay {port_net name} {
   set block [ord::get_db_block]
-  set output [$block findNet $name]
+  set output [$block findNet ${name}_net]
   foreach iterm [$output getITerms] {
     if {[$iterm getIoType] ne "INPUT"} continue
     $iterm disconnect
