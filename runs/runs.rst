@@ -71,6 +71,27 @@ for completeness. Area is standard-cell area without macros.
      - 51,261
      - 898,404
 
+   * - cts-4
+     - ``a89d9c3``
+     - clock tree
+     - -0.307
+     - -4.14
+     - +0.050 (fast)
+     - not routed
+     - not routed
+     - 50,102
+     - 889,386
+   * - grt-4
+     - ``a89d9c3``
+     - global route with repair, stopped (GRT-0116)
+     - -0.426 (global-route estimate)
+     - -26.5
+     - 
+     - 0 before repair, congestion after it
+     - not routed
+     - 52,132
+     - 
+
 Records
 -------
 
@@ -79,3 +100,5 @@ Records
 - Bench, coverage and mutants
 - Floorplan generator and landing checks on bad inputs
 - Clock tree and global route, first run (cts-1)
+- Clock tree and global route, second run (cts-4, grt-4)
+- Own checks of the final layout: clock tree and TopMetal2
