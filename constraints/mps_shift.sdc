@@ -50,3 +50,8 @@ set_input_delay {*}$register_clock -min 0.0 $axi_inputs
 set_input_delay {*}$register_clock -max 7.3 $axi_inputs
 set_output_delay {*}$register_clock -min 0.0 $axi_outputs
 set_output_delay {*}$register_clock -max 7.3 $axi_outputs
+
+# synchronizers
+# false path (hold only): the reset pins still reach the first stage of their synchronizers,
+# which capture them asynchronously; shift takes the resets from the pins through the bypass
+set_false_path -hold -from [get_ports {rst_n axi_aresetn}] -to [get_cells {core_reset_sync.stage_1* axi_reset_sync.stage_1*}]

@@ -70,3 +70,46 @@ route:
 
 final:
 	$(call mps_orfs,$(MPS_WORK)) finish
+
+# timing ECO on the routed database with the parasitics of a sign-off run, as a flow variant of its
+# own, then the stock final report and GDS of that variant
+MPS_ECO_VARIANT ?= closure
+MPS_ECO_SIGNOFF ?= $(MPS_ROOT)/build/signoff/mps
+
+.PHONY: eco-timing
+
+eco-timing:
+	mkdir -p $(MPS_WORK)/results/ihp-sg13g2/mps/$(MPS_ECO_VARIANT) $(MPS_WORK)/reports/ihp-sg13g2/mps/$(MPS_ECO_VARIANT) \
+		$(MPS_WORK)/logs/ihp-sg13g2/mps/$(MPS_ECO_VARIANT)
+	MPS_DB_IN=$(call mps_results,$(MPS_WORK))/6_final.odb \
+		MPS_DB_OUT=$(MPS_WORK)/results/ihp-sg13g2/mps/$(MPS_ECO_VARIANT)/6_1_fill.odb \
+		MPS_SPEF_SLOW=$(MPS_ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef MPS_SPEF_FAST=$(MPS_ECO_SIGNOFF)/parasitics/fast_1p32V_m40C.spef \
+		MPS_SDC_FILE=$(MPS_ROOT)/constraints/mps_func.sdc MPS_THREADS=$(MPS_ROUTE_CORES) \
+		MPS_REPORTS=$(MPS_WORK)/reports/ihp-sg13g2/mps/$(MPS_ECO_VARIANT) \
+		openroad -no_init -exit $(MPS_ROOT)/flow/eco_timing.tcl \
+		2>&1 | tee $(MPS_WORK)/logs/ihp-sg13g2/mps/$(MPS_ECO_VARIANT)/6_0_eco_timing.log; exit $${PIPESTATUS[0]}
+	$(call mps_orfs,$(MPS_WORK)) FLOW_VARIANT=$(MPS_ECO_VARIANT) do-6_report do-gds
+
+# hand-off views of the signed-off layout
+MPS_VIEWS ?= $(MPS_ROOT)/build/views
+MPS_VIEW_SOURCE = $(MPS_WORK)/results/ihp-sg13g2/mps/$(MPS_ECO_VARIANT)
+MPS_VIEW_SIGNOFF ?= $(MPS_ROOT)/build/signoff/mps
+mps_spef_slow = slow_1p08V_125C
+mps_spef_fast = fast_1p32V_m40C
+
+.PHONY: views
+
+views:
+	mkdir -p $(MPS_VIEWS)
+	for corner in slow:$(mps_spef_slow) fast:$(mps_spef_fast); do \
+		spef=$(MPS_VIEW_SIGNOFF)/parasitics/$${corner#*:}.spef; \
+		MPS_CORNER=$${corner%%:*} MPS_DB=$(MPS_VIEW_SOURCE)/6_final.odb MPS_SDC_FILE=$(MPS_ROOT)/constraints/mps_func.sdc \
+			MPS_SPEF=$$spef MPS_VIEWS=$(MPS_VIEWS) \
+			openroad -no_init -exit $(MPS_ROOT)/flow/views.tcl > $(MPS_VIEWS)/views_$${corner%%:*}.log 2>&1 || exit 1; \
+		cp $$spef $(MPS_VIEWS)/mps_$${corner%%:*}.spef; \
+	done
+	cp $(MPS_VIEW_SOURCE)/6_final.gds $(MPS_VIEWS)/mps.gds
+	cp $(MPS_VIEW_SOURCE)/6_final.v $(MPS_VIEWS)/mps.v
+	cp $(MPS_ROOT)/constraints/mps_func.sdc $(MPS_ROOT)/constraints/mps_shift.sdc $(MPS_VIEWS)/
+	cp $(MPS_WORK)/floorplan/pins.tcl $(MPS_VIEWS)/mps_pins.tcl
+	ls -l $(MPS_VIEWS)

@@ -1,3 +1,4 @@
 # picture of a database for the run records
 read_db $::env(MPS_DB)
-save_image -width 2400 $::env(MPS_IMAGE)
+set width [expr {[info exists ::env(MPS_IMAGE_WIDTH)] ? $::env(MPS_IMAGE_WIDTH) : 2400}]
+save_image -width $width $::env(MPS_IMAGE)

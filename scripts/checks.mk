@@ -12,7 +12,7 @@ check-reset-x:
 check-scan:
 	python3 scripts/check_scan.py --db $(SCAN_DB) --out $(CHECKS_DIR)/scan
 
-MPS_FINAL ?= build/flow/results/ihp-sg13g2/mps/base
+MPS_FINAL ?= build/flow/results/ihp-sg13g2/mps/closure
 MPS_PLAN ?= build/flow/floorplan
 
 .PHONY: own-checks check-final-scan check-final-floorplan
@@ -31,6 +31,8 @@ check-final-floorplan:
 # clock trees at each corner and mode, on the parasitics that sign-off extracted
 SIGNOFF_OUT ?= build/signoff/mps
 CLOCK_RUNS = slow-func fast-func slow-shift fast-shift
+spef_slow = slow_1p08V_125C
+spef_fast = fast_1p32V_m40C
 PYTHON_EXE ?= python3
 
 .PHONY: check-final-clock $(addprefix check-final-clock-,$(CLOCK_RUNS)) check-final-topmetal2
@@ -40,7 +42,7 @@ check-final-clock: $(addprefix check-final-clock-,$(CLOCK_RUNS))
 $(addprefix check-final-clock-,$(CLOCK_RUNS)): check-final-clock-%:
 	mkdir -p $(CHECKS_DIR)/final
 	MPS_DB=$(MPS_FINAL)/6_final.odb MPS_CORNER=$(word 1,$(subst -, ,$*)) MPS_MODE=$(word 2,$(subst -, ,$*)) \
-		MPS_SPEF=$(SIGNOFF_OUT)/parasitics/$(word 1,$(subst -, ,$*)).spef openroad -no_init -threads 2 -exit scripts/check_clock.tcl \
+		MPS_SPEF=$(SIGNOFF_OUT)/parasitics/$(spef_$(word 1,$(subst -, ,$*))).spef openroad -no_init -threads 2 -exit scripts/check_clock.tcl \
 		> $(CHECKS_DIR)/final/check_clock_$*.txt 2>&1; \
 		status=$$?; grep -Ev '^(OpenROAD|Features|This program|Components|\[INFO)' $(CHECKS_DIR)/final/check_clock_$*.txt; exit $$status
 

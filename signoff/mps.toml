@@ -2,10 +2,18 @@ include = "signoff/mps.limits.toml"
 design = "design.json"
 related_clocks = [["clk", "axi_clk"]]
 
+# 47,000 cells and 16 SRAMs, flat: the proofs and decks need more than the default time-outs
+patience = 2
+
+# the layout after the timing ECO on the routed database; -D variant=base judges the routed
+# database as the flow left it
+[vars]
+variant = "closure"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/mps/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/mps/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/mps/base/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/mps/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/mps/$variant/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"

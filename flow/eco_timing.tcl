@@ -1,0 +1,152 @@
+# timing repair on the routed database, with the parasitics that sign-off extracted, then an
+# incremental route of the changed nets; writes a database for the stock final report and GDS
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist
+set_thread_count $::env(MPS_THREADS)
+
+define_corners slow fast
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner slow ${sram}_slow_1p08V_125C.lib
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner fast ${sram}_fast_1p32V_m55C.lib
+read_db $::env(MPS_DB_IN)
+source $platform/setRC.tcl
+
+# the SDC's port budgets count from the mean arrival, so the parasitics come first, and again
+# after the SDC because its loads change the port nets
+proc read_parasitics {} {
+  read_spef -corner slow $::env(MPS_SPEF_SLOW)
+  read_spef -corner fast $::env(MPS_SPEF_FAST)
+}
+read_parasitics
+set ::clock_tree_built 1
+set ::env(MPS_SCAN_ENABLE_FREE) 1
+source $::env(MPS_SDC_FILE)
+read_parasitics
+
+proc report_slack {when} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts [format "%-6s %-5s setup WNS %7.3f ns  TNS %8.2f ns  hold WNS %7.3f ns  TNS %8.2f ns" $when $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+  }
+}
+report_slack before
+report_checks -scenes slow -path_delay max -group_path_count 10 -format end
+report_checks -scenes fast -path_delay min -group_path_count 10 -format end
+
+# a net that shares an instance's name breaks the Verilog netlist; databases whose tree came from
+# flow/sram_clock.tcl before it named its nets apart have such nets
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+    incr renamed
+  }
+}
+puts "eco: $renamed nets renamed apart from their instances"
+
+# cells as routed
+remove_fillers
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+
+set_routing_layers -signal Metal1-Metal5
+set_global_routing_layer_adjustment Metal1-Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+global_route -start_incremental
+
+# Registers that the tree builder hung on an upper-level clock net far from its driver get a
+# buffer of their own beside them, so that their clock pin's slew stays within the limit (run
+# route-5: 215 ps at the typical corner against 150, on a register 565 um from its driver).
+set units [$block getDbUnitsPerMicron]
+set trunk_sinks {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set driver_name [[$driver getInst] getName]
+  if {![string match clkbuf_* $driver_name] || [string match clkbuf_leaf_* $driver_name]} continue
+  set origin [[$driver getInst] getLocation]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm getIoType] ne "INPUT" || [string match clkbuf_* [$inst getName]]} continue
+    set location [$inst getLocation]
+    set distance [expr {abs([lindex $location 0] - [lindex $origin 0]) + abs([lindex $location 1] - [lindex $origin 1])}]
+    if {$distance >= 250 * $units} { lappend trunk_sinks [list $iterm $location] }
+  }
+}
+set index 0
+foreach sink $trunk_sinks {
+  lassign $sink iterm location
+  insert_buffer -buffer_cell sg13g2_buf_8 \
+    -load_pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] \
+    -location [list [expr {[lindex $location 0] / double($units)}] [expr {[lindex $location 1] / double($units)}]] \
+    -buffer_name clock_trunk_$index -net_name clock_trunk_${index}_net
+  incr index
+}
+puts "eco: [llength $trunk_sinks] clock sinks on upper-level nets buffered"
+
+repair_design -verbose
+repair_timing -setup -setup_margin 0.03 -max_iterations 300 -verbose
+repair_timing -hold -hold_margin 0.03 -verbose
+
+# only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} continue
+  lassign [dict get $before $name] master location status
+  if {$master eq [[$inst getMaster] getName] && $status eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# nets whose pins changed or moved lose their wires
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master location
+    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set changed [$net getName] $net }
+  }
+}
+foreach net [dict values $changed] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $changed] nets rerouted"
+# nets that the incremental route cannot place without overflow over the SRAMs, where no vertical
+# track is free, are left to the detailed router rather than stopping the stage
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(MPS_REPORTS)/eco_congestion.rpt
+report_slack repair
+
+detailed_route -output_drc $::env(MPS_REPORTS)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+
+# rerouted nets can break the antenna rule again
+set rounds 0
+while {[check_antennas] && $rounds < 4} {
+  repair_antennas
+  detailed_route -output_drc $::env(MPS_REPORTS)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+  incr rounds
+}
+check_antennas -report_file $::env(MPS_REPORTS)/eco_antennas.log
+
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+write_db $::env(MPS_DB_OUT)
+write_sdc [file rootname $::env(MPS_DB_OUT)].sdc
