@@ -12,6 +12,18 @@ read_liberty -corner fast ${sram}_fast_1p32V_m55C.lib
 read_db $::env(MPS_DB_IN)
 source $platform/setRC.tcl
 
+# a net that shares an instance's name breaks the Verilog netlist and the SPEF; databases whose
+# tree came from flow/sram_clock.tcl before it named its nets apart have such nets
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+    incr renamed
+  }
+}
+puts "eco: $renamed nets renamed apart from their instances"
+
 # the SDC's port budgets count from the mean arrival, so the parasitics come first, and again
 # after the SDC because its loads change the port nets
 proc read_parasitics {} {
@@ -36,17 +48,6 @@ report_slack before
 report_checks -scenes slow -path_delay max -group_path_count 10 -format end
 report_checks -scenes fast -path_delay min -group_path_count 10 -format end
 
-# a net that shares an instance's name breaks the Verilog netlist; databases whose tree came from
-# flow/sram_clock.tcl before it named its nets apart have such nets
-set block [ord::get_db_block]
-set renamed 0
-foreach net [$block getNets] {
-  if {[$block findInst [$net getName]] ne "NULL"} {
-    $net rename [$net getName]_net
-    incr renamed
-  }
-}
-puts "eco: $renamed nets renamed apart from their instances"
 
 # cells as routed
 remove_fillers
@@ -90,6 +91,88 @@ foreach sink $trunk_sinks {
   incr index
 }
 puts "eco: [llength $trunk_sinks] clock sinks on upper-level nets buffered"
+
+# Clock root trim. Extracted, the register tree of clk came out faster than its estimate at the
+# tree stage, while the delay cells ahead of axi_clk did not (route-5 and the first ECO, slow
+# corner: clk registers at 3.025 ns mean, axi_clk at 3.332 ns, SRAM lead 0.931 ns). One small
+# delay cell behind the clk root delay adds about 0.13 ns at the slow corner and 0.08 ns at the
+# fast one to every clk register but the SRAMs, and the first axi_clk delay cell becomes a buffer,
+# 0.12 ns and 0.04 ns shorter.
+foreach {name master} {clock_root_delay_1 sg13g2_dlygate4sd3_1 clock_root_drive sg13g2_buf_16 register_clock_root_delay_5 sg13g2_dlygate4sd1_1} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
+    error "eco: clock root trim expects $name as $master"
+  }
+}
+set drive_location [[$block findInst clock_root_drive] getLocation]
+insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [sta::find_pin clock_root_drive/A] \
+  -location [list [expr {[lindex $drive_location 0] / double($units)}] [expr {[lindex $drive_location 1] / double($units) + 4}]] \
+  -buffer_name clock_root_trim -net_name clock_root_trim_net
+replace_cell register_clock_root_delay_5 sg13g2_buf_2
+puts "eco: clock root trimmed"
+
+# SRAM pins whose other end lies across the macro: no vertical track is free over an SRAM, so
+# such a net detours round it, and in route-5 its load reached 222 fF on a read-data output (limit
+# 64 fF) and its slew 1.47 ns on an address input (limit 0.60 ns). A buffer beside the SRAM takes
+# the detour from each such output, and a buffer beside the driver from each such input.
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc apart {first second} {
+  expr {abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1])}
+}
+proc sta_pin {iterm} {
+  sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+set sram_outputs {}
+set sram_inputs {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set pin [pin_center $iterm]
+    if {[$iterm isOutputSignal]} {
+      set far 0
+      foreach load [$net getITerms] {
+        if {$load eq $iterm || [[[$load getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
+        if {[apart [pin_center $load] $pin] > 150 * $units} { set far 1 }
+      }
+      if {$far} { lappend sram_outputs [list $net $pin] }
+    } elseif {[$iterm isInputSignal]} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
+      if {[apart [pin_center $driver] $pin] > 150 * $units} { lappend sram_inputs [list $iterm $driver] }
+    }
+  }
+}
+set index 0
+foreach item $sram_outputs {
+  lassign $item net pin
+  set loads {}
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal]} { lappend loads [sta_pin $load] }
+  }
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+    -location [list [expr {[lindex $pin 0] / double($units)}] [expr {[lindex $pin 1] / double($units)}]] \
+    -buffer_name sram_output_$index -net_name sram_output_${index}_net
+  incr index
+}
+set index 0
+foreach item $sram_inputs {
+  lassign $item iterm driver
+  set loads [list [sta_pin $iterm]]
+  foreach load [[$iterm getNet] getITerms] {
+    if {[[[$load getInst] getMaster] getName] eq "sg13g2_antennanp"} { lappend loads [sta_pin $load] }
+  }
+  set location [pin_center $driver]
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
+    -location [list [expr {[lindex $location 0] / double($units)}] [expr {[lindex $location 1] / double($units)}]] \
+    -buffer_name sram_input_$index -net_name sram_input_${index}_net
+  incr index
+}
+puts "eco: [llength $sram_outputs] SRAM outputs and [llength $sram_inputs] SRAM inputs buffered across their macro"
 
 repair_design -verbose
 repair_timing -setup -setup_margin 0.03 -max_iterations 300 -verbose
