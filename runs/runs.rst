@@ -91,6 +91,36 @@ for completeness. Area is standard-cell area without macros.
      - not routed
      - 52,132
      - 
+   * - route-5
+     - ``9bc5156``
+     - detailed route, GDS; whole sign-off run ``base``
+     - -0.883 (extracted)
+     - -34.86
+     - -0.110 (slow), -0.201 (shift)
+     - 0
+     - 0
+     - 51,529
+     - 897,240
+   * - closure-2
+     - ``d668f07``
+     - timing ECO (eco-2) on route-5; whole sign-off run, stopped in DRC
+     - -0.326 (extracted)
+     - -11.03
+     - -0.006 (fast)
+     - 
+     - 0 (router)
+     - 
+     - 
+   * - closure-4
+     - ``6d14265``
+     - timing ECO (eco-4) on route-5; whole sign-off run
+     - -0.321 (extracted)
+     - -10.04
+     - -0.071 (fast)
+     - 
+     - see record
+     - 
+     - 
 
 Records
 -------
@@ -102,3 +132,5 @@ Records
 - Clock tree and global route, first run (cts-1)
 - Clock tree and global route, second run (cts-4, grt-4)
 - Own checks of the final layout: clock tree and TopMetal2
+- First routed layout (route-5)
+- Timing ECO on the routed layout (eco-2, eco-4; sign-off runs closure-2 and closure-4)
