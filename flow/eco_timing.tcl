@@ -76,13 +76,21 @@ foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[$iterm getIoType] ne "INPUT" || [string match clkbuf_* [$inst getName]]} continue
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
     set location [$inst getLocation]
     set distance [expr {abs([lindex $location 0] - [lindex $origin 0]) + abs([lindex $location 1] - [lindex $origin 1])}]
     if {$distance >= 250 * $units} { lappend trunk_sinks [list $iterm $location] }
   }
 }
+# names stay free when a second round runs on a layout that already has some
+proc free_index {prefix index} {
+  while {[[ord::get_db_block] findInst ${prefix}_$index] ne "NULL"} { incr index }
+  return $index
+}
+
 set index 0
 foreach sink $trunk_sinks {
+  set index [free_index clock_trunk $index]
   lassign $sink iterm location
   insert_buffer -buffer_cell sg13g2_buf_8 \
     -load_pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] \
@@ -98,18 +106,28 @@ puts "eco: [llength $trunk_sinks] clock sinks on upper-level nets buffered"
 # delay cell behind the clk root delay adds about 0.13 ns at the slow corner and 0.08 ns at the
 # fast one to every clk register but the SRAMs, and the first axi_clk delay cell becomes a buffer,
 # 0.12 ns and 0.04 ns shorter.
-foreach {name master} {clock_root_delay_1 sg13g2_dlygate4sd3_1 clock_root_drive sg13g2_buf_16 register_clock_root_delay_5 sg13g2_dlygate4sd1_1} {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
-    error "eco: clock root trim expects $name as $master"
-  }
+# A second round on a trimmed layout leaves the roots as they are.
+# (insert_buffer appends a number to the names it is given)
+set trimmed 0
+foreach inst [$block getInsts] {
+  if {[string match clock_root_trim* [$inst getName]]} { set trimmed 1 }
 }
-set drive_location [[$block findInst clock_root_drive] getLocation]
-insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [sta::find_pin clock_root_drive/A] \
-  -location [list [expr {[lindex $drive_location 0] / double($units)}] [expr {[lindex $drive_location 1] / double($units) + 4}]] \
-  -buffer_name clock_root_trim -net_name clock_root_trim_net
-replace_cell register_clock_root_delay_5 sg13g2_buf_2
-puts "eco: clock root trimmed"
+if {$trimmed} {
+  puts "eco: clock roots already trimmed"
+} else {
+  foreach {name master} {clock_root_delay_1 sg13g2_dlygate4sd3_1 clock_root_drive sg13g2_buf_16 register_clock_root_delay_5 sg13g2_dlygate4sd1_1} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
+      error "eco: clock root trim expects $name as $master"
+    }
+  }
+  set drive_location [[$block findInst clock_root_drive] getLocation]
+  insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [sta::find_pin clock_root_drive/A] \
+    -location [list [expr {[lindex $drive_location 0] / double($units)}] [expr {[lindex $drive_location 1] / double($units) + 4}]] \
+    -buffer_name clock_root_trim -net_name clock_root_trim_net
+  replace_cell register_clock_root_delay_5 sg13g2_buf_2
+  puts "eco: clock root trimmed"
+}
 
 # SRAM pins whose other end lies across the macro: no vertical track is free over an SRAM, so
 # such a net detours round it, and in route-5 its load reached 222 fF on a read-data output (limit
@@ -143,6 +161,7 @@ foreach inst [$block getInsts] {
     } elseif {[$iterm isInputSignal]} {
       set driver [$net getFirstOutput]
       if {$driver eq "NULL" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
+      if {[string match sram_input_* [[$driver getInst] getName]]} continue
       if {[apart [pin_center $driver] $pin] > 150 * $units} { lappend sram_inputs [list $iterm $driver] }
     }
   }
@@ -150,6 +169,7 @@ foreach inst [$block getInsts] {
 set index 0
 foreach item $sram_outputs {
   lassign $item net pin
+  set index [free_index sram_output $index]
   set loads {}
   foreach load [$net getITerms] {
     if {[$load isInputSignal]} { lappend loads [sta_pin $load] }
@@ -162,6 +182,7 @@ foreach item $sram_outputs {
 set index 0
 foreach item $sram_inputs {
   lassign $item iterm driver
+  set index [free_index sram_input $index]
   set loads [list [sta_pin $iterm]]
   foreach load [[$iterm getNet] getITerms] {
     if {[[[$load getInst] getMaster] getName] eq "sg13g2_antennanp"} { lappend loads [sta_pin $load] }
@@ -175,7 +196,10 @@ foreach item $sram_inputs {
 puts "eco: [llength $sram_outputs] SRAM outputs and [llength $sram_inputs] SRAM inputs buffered across their macro"
 
 repair_design -verbose
-repair_timing -setup -setup_margin 0.03 -max_iterations 300 -verbose
+# Buffer removal would take the port buffers too (closure-4: 7 scan ports left without one), and
+# the margin allows for the nets that repair estimates from placement (closure-4: -0.068 ns
+# estimated where extraction gave -0.321 ns).
+repair_timing -setup -setup_margin 0.1 -skip_buffer_removal -max_iterations 300 -verbose
 repair_timing -hold -hold_margin 0.03 -verbose
 
 # only new and resized cells move

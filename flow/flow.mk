@@ -74,6 +74,7 @@ final:
 # timing ECO on the routed database with the parasitics of a sign-off run, as a flow variant of its
 # own, then the stock final report and GDS of that variant
 MPS_ECO_VARIANT ?= closure
+MPS_ECO_SOURCE ?= base
 MPS_ECO_SIGNOFF ?= $(MPS_ROOT)/build/signoff/mps
 
 .PHONY: eco-timing
@@ -81,7 +82,7 @@ MPS_ECO_SIGNOFF ?= $(MPS_ROOT)/build/signoff/mps
 eco-timing:
 	mkdir -p $(MPS_WORK)/results/ihp-sg13g2/mps/$(MPS_ECO_VARIANT) $(MPS_WORK)/reports/ihp-sg13g2/mps/$(MPS_ECO_VARIANT) \
 		$(MPS_WORK)/logs/ihp-sg13g2/mps/$(MPS_ECO_VARIANT)
-	MPS_DB_IN=$(call mps_results,$(MPS_WORK))/6_final.odb \
+	MPS_DB_IN=$(MPS_WORK)/results/ihp-sg13g2/mps/$(MPS_ECO_SOURCE)/6_final.odb \
 		MPS_DB_OUT=$(MPS_WORK)/results/ihp-sg13g2/mps/$(MPS_ECO_VARIANT)/6_1_fill.odb \
 		MPS_SPEF_SLOW=$(MPS_ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef MPS_SPEF_FAST=$(MPS_ECO_SIGNOFF)/parasitics/fast_1p32V_m40C.spef \
 		MPS_SDC_FILE=$(MPS_ROOT)/constraints/mps_func.sdc MPS_THREADS=$(MPS_ROUTE_CORES) \

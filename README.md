@@ -27,7 +27,7 @@ from the project's own checks on the same layout.
 |---|---|---|---|
 | Core clock, setup | 7.27 ns, setup uncertainty 0.22 ns, 5% derate, slow corner | WNS -0.321 ns, 102 endpoints, TNS -10.04 ns (correlator accumulators) | closure-4, `6d14265` |
 | Hold | 0.05 ns uncertainty, fast corner too | -0.071 ns on 5 scan paths at the fast corner; met at slow and typical | closure-4, `6d14265` |
-| AXI4-Lite clock | 14.55 ns at most, 14.54 ns in the SDC | timed with the core clock, no violation | closure-4, `6d14265` |
+| AXI4-Lite clock | 14.55 ns at most, 14.54 ns in the SDC | worst `axi_clk` endpoint +1.04 ns at the slow corner | closure-4, `6d14265` |
 | Port budgets | pnl_* 2.55 ns in, beam_* 2.9 ns out, s_axi_* 7.3 ns both ways | met; sign-off `sdc` and `clocks` pass | closure-4, `6d14265` |
 | Throughput | one beam sample every 4 cycles | 4.00 cycles (`bench_beam_interval_cycles`) | bench workload, `84c1938` |
 | Latency | at most 18 cycles plus 4 B_p | 14 cycles (`bench_latency_cycles`) | bench workload, `84c1938` |
@@ -82,8 +82,8 @@ Open:
 - 192 of the 512 SRAM read registers are placed more than 100 um from their
   SRAM; the timing ECO buffers the nets that detour round a macro, but the
   placement is not fenced.
-- The ECO revision (panel drop-out blanking) and the hand-off views
-  (`make views` is written but has not been run).
+- The ECO revision (panel drop-out blanking). The hand-off views were built
+  once from closure-4 (`make views`), but nothing has read them yet.
 - The reset X check sees a missing reset only on a flop that holds its own
   value (a flop reloaded every cycle from reset flops, such as `beam_valid`,
   is not seen).
