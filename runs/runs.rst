@@ -118,7 +118,7 @@ for completeness. Area is standard-cell area without macros.
      - -10.04
      - -0.071 (fast)
      - 
-     - see record
+     - 0
      - 
      - 
 

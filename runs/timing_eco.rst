@@ -119,6 +119,13 @@ because it estimates every net it touches from placement. The electrical
 check also listed 7 scan ports without a buffer, which setup repair may have
 removed (its buffer removal is on).
 
+The run ended ``SIGNOFF FAIL``: 27 checks passed, among them drc (0
+violations, 55 minutes), lvs, rtl, equiv, gatesim, crossings, clocks, power
+(87.1 mW) and ir (0.154%), and slack and electrical failed. Every failing item
+was then written into ``signoff/pending`` with its figure and cause; those rows
+were not yet there when the run started, and a rerun of the two checks alone
+(``--only slack,electrical``) reads them as open.
+
 Next round
 ----------
 

@@ -40,9 +40,9 @@ from the project's own checks on the same layout.
 | Skew and insertion delay | reported | `clk` 2.845 to 3.534 ns at slow (skew 0.689 ns), `axi_clk` 3.184 to 3.348 ns (0.164 ns) | closure-4, own clock check |
 | Scan | six chains, every bit shifts through | 6 chains of 345 to 1,220 cells, all bits out | closure-4, own scan check |
 | TopMetal2 | nothing drawn on it | no shape | closure-4, own check |
-| Static IR drop | 3% per rail | see the sign-off record | closure-4 |
-| DRC, LVS | clean | see the sign-off record | closure-4 |
-| Sign-off | SIGNOFF PASS | not signed off; misses listed in `signoff/pending` | closure-4, `6d14265` |
+| Static IR drop | 3% per rail | 0.154% (1.85 mV) at 87.1 mW on the bench workload | closure-4, `6d14265` |
+| DRC, LVS, antennas, routing | clean | DRC 0, LVS clean (SRAMs as black boxes), no antenna or router violation | closure-4, `6d14265` |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass, `slack` and `electrical` fail; every failing item is now a row in `signoff/pending` (a rerun of those two checks reads OPEN) | closure-4, `6d14265` |
 
 The placed count is about 14,000 cells over the requirements' figure. Only
 four rotator lanes give the required throughput, so `LANES` stays 4; see the
