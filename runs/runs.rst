@@ -119,8 +119,8 @@ for completeness. Area is standard-cell area without macros.
      - -0.071 (fast)
      - 
      - 0
-     - 
-     - 
+     - 51,852
+     - 903,499
 
 Records
 -------
