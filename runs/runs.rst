@@ -121,6 +121,16 @@ for completeness. Area is standard-cell area without macros.
      - 0
      - 51,852
      - 903,499
+   * - closure-5
+     - ``db5fccb``
+     - second ECO round (eco-5) on closure-4; sign-off timing and layout checks only
+     - -0.357 (extracted)
+     - -7.58
+     - +0.034 (fast)
+     - 
+     - not run
+     - 
+     - 
 
 Records
 -------

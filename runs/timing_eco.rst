@@ -135,3 +135,61 @@ Next round
   correlator (it is ``phase - 2`` for all four lanes), which takes the
   subtraction and the select fan-out off the path. That is an RTL change, for
   which this report is the reason.
+
+Second round on the extracted layout (eco-5, commit ``db5fccb``)
+----------------------------------------------------------------
+
+The script, made safe to run on its own result, ran once more on the eco-4
+layout with the SPEF of closure-4, a 0.1 ns setup margin and buffer removal
+off (``make eco-timing MPS_ECO_SOURCE=closure MPS_ECO_VARIANT=closure5``). It
+added 22 cells and rerouted 219 nets. Its own view before and after:
+
+::
+
+    before slow  setup WNS  -0.321 ns  TNS   -10.05 ns  hold WNS   0.096 ns
+    before fast  setup WNS   3.363 ns  TNS     0.00 ns  hold WNS  -0.071 ns
+    repair slow  setup WNS  -0.003 ns  TNS    -0.00 ns  hold WNS   0.190 ns
+    repair fast  setup WNS   3.363 ns  TNS     0.00 ns  hold WNS   0.034 ns
+
+Before repair the script read the same slack as sign-off, so the extracted
+parasitics are read correctly. Sign-off on the result was run for the timing
+and layout checks only (``--only parasitics,slack,electrical,clocks,antenna,routing``,
+run ``closure-5``; no DRC, LVS or netlist checks):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - closure-4
+     - closure-5
+   * - Setup, slow corner
+     - -0.321 ns, 102 endpoints, TNS -10.04 ns
+     - -0.357 ns, 89 endpoints, TNS -7.58 ns
+   * - Worst setup path
+     - ``pulse_control.phase[0]`` to a correlator accumulator
+     - ``gen_rotator[2].rotator.sine[3]`` to ``product_qs[21]``
+   * - Hold, fast corner
+     - -0.071 ns, 5 endpoints
+     - +0.034 ns
+   * - Electrical
+     - 10 slew, 7 load pins (slow), 7 ports without buffer
+     - unchanged
+
+Hold closes once repair reads the extracted parasitics. Setup does not: the
+repair again believed its result (-0.003 ns) while extraction of the rerouted
+nets gives -0.357 ns, and the worst path moved to the rotator's multiplier.
+Repair by sizing on the routed layout does not close the remaining 0.3 ns on
+the arithmetic paths. The layout that sign-off judges by default stays that of
+eco-4 (variant ``closure``); eco-5 is kept as variant ``closure5`` in the build
+folder only.
+
+What follows from it
+--------------------
+
+- The correlator accumulators (slot select and 24-bit add) and the rotator
+  multipliers need either a pipeline stage or synthesis for speed, which moves
+  the RTL freeze until that is decided.
+- Slew and load items that ``repair_design`` misses on rerouted nets need a
+  fix that reads the routed wire, not its placement estimate.
+- The seven scan ports lost their buffers in eco-2 and eco-4; keeping buffer
+  removal off does not put them back.

@@ -71,10 +71,11 @@ Open:
 - Sign-off is not passed. Setup misses by 0.32 ns on the correlator
   accumulators, hold by 0.07 ns on five scan paths at the fast corner, and
   some slew, load and port-buffer items remain; each stands in
-  `signoff/pending` with its figure and cause. The timing ECO estimates
-  changed nets from placement and read -0.068 ns where extraction gives
-  -0.321 ns; a further round on the extracted layout is next. If it does not
-  close the accumulators, they need a pipeline stage in the RTL.
+  `signoff/pending` with its figure and cause. A second ECO round on the
+  extracted layout (run closure-5, timing and layout checks only) closed hold
+  but left setup at -0.357 ns, now on the rotator multipliers: sizing on the
+  routed layout does not close the arithmetic paths, which need a pipeline
+  stage or synthesis for speed.
 - RTL freeze is not declared, for the reason above. The RTL has not changed
   since `2c46e90`.
 - `make signoff` has not yet run from a clean checkout. The stages of run
