@@ -135,7 +135,7 @@ about 45 minutes, and the sign-off run about an hour, most of it DRC.
 | `runs/` | Run table and records |
 
 Figures in this file come from commits `6d14265` (routed layout, timing ECO
-and sign-off run closure-4, whose RTL is that of `2c46e90`), `e2c41d2`
-(placement) and `84c1938` (bench). The landing checks last ran in full on
-`6d14265`; the commits after it change documents, run records and the pending
-list only.
+and sign-off run closure-4, whose RTL is that of `2c46e90`), `db5fccb` (the
+second ECO round, closure-5), `e2c41d2` (placement) and `84c1938` (bench).
+The landing checks last ran in full on `c029d73`; the commits after it change
+the README and run records only.
