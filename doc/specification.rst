@@ -145,7 +145,12 @@ accumulates the 64 samples from its panel's burst start, with the arithmetic
 given under Correlation in the interface specification. The sums are cleared at
 the trigger, stop at the solver start and stay stable until the next trigger
 while the solver reads them. The accumulators are clock-gated outside the burst
-windows.
+windows. Each lane adds to the accumulator of the slot two cycles behind the
+ingress register; that slot is held in a one-hot register of the pulse control,
+advanced with the slot count, so that the select of the accumulator starts
+from a register (a decode of the slot count took 1.4 ns of the worst path at
+the slow corner, run closure-4). The beam sum takes its phase-1 start from the
+same register.
 
 Phase solver
 ~~~~~~~~~~~~
@@ -206,9 +211,14 @@ Rotators
 ~~~~~~~~
 
 Each of the four rotator lanes multiplies a 16-bit complex sample by the 12-bit
-cosine and sine of its channel's active coefficients. The four 16 by 12 bit
-products are registered, their sum and difference are registered, and a lane
-output register follows. Every lane then has a transfer register, because lanes
+cosine and sine of its channel's active coefficients. Each 16 by 12 bit
+product is formed in two cycles: the products of the sample with the signed
+upper six bits and with the unsigned lower six bits of the coefficient are
+registered, and their sum, the whole product, is registered in the next cycle.
+The lane output register then takes the sum and difference of the four
+products. A 16 by 12 bit product in one cycle missed the slow corner by up to
+0.36 ns after layout (runs closure-4 and closure-5), while the register after
+the sums held no logic, so the split leaves the latency as it was. Every lane then has a transfer register, because lanes
 2 and 3 lie up to 1.5 mm from the beam sum and every lane must arrive in the
 same cycle. Each lane's active bank holds the coefficients of the four channels
 of its column and is loaded from the pending bank at each panel's switch.
@@ -311,8 +321,8 @@ for ``B_p = 0`` and move ``4 B_p`` cycles later otherwise.
    4      SRAM read edge                          ``4n + s + 3``
    5      Read register                           ``4n + s + 4``
    6      Lane select register                    ``4n + s + 5``
-   7      Rotator product register                ``4n + s + 6``
-   8      Rotator sum register                    ``4n + s + 7``
+   7      Rotator partial product register        ``4n + s + 6``
+   8      Rotator product register                ``4n + s + 7``
    9      Lane output register                    ``4n + s + 8``
    10     Transfer register                       ``4n + s + 9``
    11     Beam accumulator, slots 0 to 2          ``4n + 10`` to ``4n + 12``

@@ -71,6 +71,7 @@ module mps #(
   logic           trigger;
   logic           running;
   logic [1:0]     phase;
+  logic [3:0]     accumulate_slot;
   logic [3:0]     slot_strobe;
   logic [7:0]     write_round;
   logic           marker_open;
@@ -217,6 +218,7 @@ module mps #(
     .trigger           (trigger),
     .running           (running),
     .phase             (phase),
+    .accumulate_slot   (accumulate_slot),
     .slot_strobe       (slot_strobe),
     .write_round       (write_round),
     .marker_open       (marker_open),
@@ -262,6 +264,7 @@ module mps #(
     .scan_en         (scan_en),
     .lane_data       (ingress_data),
     .phase           (phase),
+    .accumulate_slot (accumulate_slot),
     .trigger         (trigger),
     .accept          (accept),
     .burst_offset    (burst_offset),
@@ -353,7 +356,7 @@ module mps #(
   mps_beam_sum beam_sum (
     .clk         (clk),
     .rst_n       (core_rst_n),
-    .phase       (phase),
+    .phase_1     (accumulate_slot[3]),
     .round_start (slot_strobe[0]),
     .active      (active),
     .result_i    (result_i),

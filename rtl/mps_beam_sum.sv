@@ -1,7 +1,7 @@
 module mps_beam_sum (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic [1:0]   phase,
+  input  logic         phase_1,
   input  logic         round_start,
   input  logic         active,
   input  logic [111:0] result_i,
@@ -30,7 +30,8 @@ module mps_beam_sum (
     end
   end
 
-  // slot 0 of a round reaches the transfer register in phase 1 and slot 3 in phase 0
+  // slot 0 of a round reaches the transfer register in phase 1 and slot 3 in phase 0; phase_1
+  // is high in phase 1 and comes from a register, not from a decode of phase
   for (genvar part = 0; part < 4; part++) begin : gen_part
     localparam int POLARIZATION = part % 2;
     localparam bit QUADRATURE = part >= 2;
@@ -42,7 +43,7 @@ module mps_beam_sum (
 
     assign near = QUADRATURE ? transfer_q[28*POLARIZATION +: 28] : transfer_i[28*POLARIZATION +: 28];
     assign far = QUADRATURE ? transfer_q[28*(POLARIZATION+2) +: 28] : transfer_i[28*(POLARIZATION+2) +: 28];
-    assign start = (phase == 2'd1) ? 31'd1024 : accumulator;
+    assign start = phase_1 ? 31'd1024 : accumulator;
     assign total[part] = start + 31'(signed'(near)) + 31'(signed'(far));
 
     always_ff @(posedge clk or negedge rst_n) begin

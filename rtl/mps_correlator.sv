@@ -4,6 +4,7 @@ module mps_correlator (
   input  logic         scan_en,
   input  logic [127:0] lane_data,
   input  logic [1:0]   phase,
+  input  logic [3:0]   accumulate_slot,
   input  logic         trigger,
   input  logic [7:0]   accept,
   input  logic [7:0]   burst_offset,
@@ -23,7 +24,6 @@ module mps_correlator (
   logic [23:0]  addend_q [4];
   logic [23:0]  total_i [4];
   logic [23:0]  total_q [4];
-  logic [1:0]   slot_2;
 
   assign offset_zero = burst_offset == 8'd0;
 
@@ -145,15 +145,23 @@ module mps_correlator (
     end
   end
 
-  // accumulation, two cycles behind the ingress register
-  assign slot_2 = phase - 2'd2;
-
+  // accumulation, two cycles behind the ingress register: accumulate_slot is the slot of
+  // phase - 2, one-hot, held in a register of its own beside phase, so that the select of
+  // the accumulator being added to starts from a register rather than from a decode of
+  // phase (the slot decode took 1.4 ns of the worst path at the slow corner, run closure-4)
   for (genvar lane = 0; lane < 4; lane++) begin : gen_sum
     logic [23:0] current_i;
     logic [23:0] current_q;
 
-    assign current_i = sum_i[24*({slot_2, 2'(lane)}) +: 24];
-    assign current_q = sum_q[24*({slot_2, 2'(lane)}) +: 24];
+    always_comb begin
+      current_i = 24'd0;
+      current_q = 24'd0;
+      for (int slot = 0; slot < 4; slot++) begin
+        current_i |= sum_i[24*(4*slot + lane) +: 24] & {24{accumulate_slot[slot]}};
+        current_q |= sum_q[24*(4*slot + lane) +: 24] & {24{accumulate_slot[slot]}};
+      end
+    end
+
     assign total_i[lane] = current_i + addend_i[lane];
     assign total_q[lane] = current_q + addend_q[lane];
   end
@@ -166,7 +174,7 @@ module mps_correlator (
 
     mps_clock_gate sum_gate (
       .clk       (clk),
-      .enable    (trigger | (take_2[PAIR] & (slot_2 == SLOT))),
+      .enable    (trigger | (take_2[PAIR] & accumulate_slot[SLOT])),
       .scan_en   (scan_en),
       .gated_clk (sum_clk)
     );

@@ -18,6 +18,7 @@ module mps_pulse_control (
   output logic         trigger,
   output logic         running,
   output logic [1:0]   phase,
+  output logic [3:0]   accumulate_slot,
   output logic [3:0]   slot_strobe,
   output logic [7:0]   write_round,
   output logic         marker_open,
@@ -65,10 +66,15 @@ module mps_pulse_control (
     assign slot_strobe[slot] = in_pulse & (phase == 2'(slot));
   end
 
+  // accumulate_slot is phase - 2 as a one-hot code: bit s is high when phase is s + 2 (mod 4).
+  // It is a register of its own, advanced with phase, so that the correlator's accumulator
+  // select and the beam sum's phase-1 start (bit 3) need no decode of phase (that decode was on
+  // the worst paths at the slow corner, run closure-4)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
       phase <= 2'd0;
+      accumulate_slot <= 4'b0100;
       write_round <= 8'd0;
       pulse_round <= 10'd0;
     end else begin
@@ -77,6 +83,7 @@ module mps_pulse_control (
       end
       if (in_pulse) begin
         phase <= phase + 2'd1;
+        accumulate_slot <= {accumulate_slot[2:0], accumulate_slot[3]};
       end
       if (running && phase == 2'd3) begin
         write_round <= write_round + 8'd1;

@@ -17,12 +17,18 @@ module mps_rotator (
   logic [23:0]        choice [4];
   logic signed [11:0] cosine;
   logic signed [11:0] sine;
+  logic signed [21:0] high_ic;
+  logic signed [21:0] high_qs;
+  logic signed [21:0] high_is;
+  logic signed [21:0] high_qc;
+  logic signed [21:0] low_ic;
+  logic signed [21:0] low_qs;
+  logic signed [21:0] low_is;
+  logic signed [21:0] low_qc;
   logic signed [26:0] product_ic;
   logic signed [26:0] product_qs;
   logic signed [26:0] product_is;
   logic signed [26:0] product_qc;
-  logic signed [27:0] sum_i;
-  logic signed [27:0] sum_q;
   logic signed [15:0] x_i;
   logic signed [15:0] x_q;
 
@@ -87,26 +93,56 @@ module mps_rotator (
   assign x_i = lane_data[31:16];
   assign x_q = lane_data[15:0];
 
-  // products, sums and lane output
+  // products in two steps, then the lane output; the lane output is three cycles behind the
+  // lane register, as it was with a register after the sums. Each 16 x 12 product is the sum of
+  // two 16 x 6 partial products on the high (signed) and low (unsigned) halves of the
+  // coefficient, registered before they are added: the whole product in one cycle missed the
+  // slow corner by up to 0.36 ns (runs closure-4 and closure-5), and the register after the sums
+  // held no logic. Both partial products are exact in 22 bits, and the product keeps the 27
+  // bits that it had.
+  function automatic logic signed [21:0] high_part(logic signed [15:0] x, logic signed [11:0] c);
+    return 22'(x * signed'(c[11:6]));
+  endfunction
+
+  function automatic logic signed [21:0] low_part(logic signed [15:0] x, logic signed [11:0] c);
+    return 22'(x * signed'({1'b0, c[5:0]}));
+  endfunction
+
+  function automatic logic signed [26:0] whole(logic signed [21:0] high, logic signed [21:0] low);
+    return 27'(28'(high) * 28'sd64 + 28'(low));
+  endfunction
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      high_ic <= 22'sd0;
+      high_qs <= 22'sd0;
+      high_is <= 22'sd0;
+      high_qc <= 22'sd0;
+      low_ic <= 22'sd0;
+      low_qs <= 22'sd0;
+      low_is <= 22'sd0;
+      low_qc <= 22'sd0;
       product_ic <= 27'sd0;
       product_qs <= 27'sd0;
       product_is <= 27'sd0;
       product_qc <= 27'sd0;
-      sum_i <= 28'sd0;
-      sum_q <= 28'sd0;
       result_i <= 28'd0;
       result_q <= 28'd0;
     end else begin
-      product_ic <= 27'(x_i * cosine);
-      product_qs <= 27'(x_q * sine);
-      product_is <= 27'(x_i * sine);
-      product_qc <= 27'(x_q * cosine);
-      sum_i <= 28'(product_ic) - 28'(product_qs);
-      sum_q <= 28'(product_is) + 28'(product_qc);
-      result_i <= sum_i;
-      result_q <= sum_q;
+      high_ic <= high_part(x_i, cosine);
+      high_qs <= high_part(x_q, sine);
+      high_is <= high_part(x_i, sine);
+      high_qc <= high_part(x_q, cosine);
+      low_ic <= low_part(x_i, cosine);
+      low_qs <= low_part(x_q, sine);
+      low_is <= low_part(x_i, sine);
+      low_qc <= low_part(x_q, cosine);
+      product_ic <= whole(high_ic, low_ic);
+      product_qs <= whole(high_qs, low_qs);
+      product_is <= whole(high_is, low_is);
+      product_qc <= whole(high_qc, low_qc);
+      result_i <= 28'(product_ic) - 28'(product_qs);
+      result_q <= 28'(product_is) + 28'(product_qc);
     end
   end
 
