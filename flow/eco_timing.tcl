@@ -195,6 +195,10 @@ foreach item $sram_inputs {
 }
 puts "eco: [llength $sram_outputs] SRAM outputs and [llength $sram_inputs] SRAM inputs buffered across their macro"
 
+# drivers near their slew or load limit with the extracted wires (flow/eco_electrical.tcl)
+source $::env(MPS_ECO_ELECTRICAL)
+mps_mend_electrical $::env(MPS_ELECTRICAL_MARGIN)
+
 repair_design -verbose
 # Buffer removal would take the port buffers too (closure-4: 7 scan ports left without one), and
 # the margin allows for the nets that repair estimates from placement (closure-4: -0.068 ns

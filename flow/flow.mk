@@ -76,6 +76,8 @@ final:
 MPS_ECO_VARIANT ?= closure
 MPS_ECO_SOURCE ?= base
 MPS_ECO_SIGNOFF ?= $(MPS_ROOT)/build/signoff/mps
+# a driver is mended from this fraction of its slew or load limit on (flow/eco_electrical.tcl)
+MPS_ELECTRICAL_MARGIN ?= 0.85
 
 .PHONY: eco-timing
 
@@ -87,6 +89,7 @@ eco-timing:
 		MPS_SPEF_SLOW=$(MPS_ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef MPS_SPEF_FAST=$(MPS_ECO_SIGNOFF)/parasitics/fast_1p32V_m40C.spef \
 		MPS_SDC_FILE=$(MPS_ROOT)/constraints/mps_func.sdc MPS_THREADS=$(MPS_ROUTE_CORES) \
 		MPS_REPORTS=$(MPS_WORK)/reports/ihp-sg13g2/mps/$(MPS_ECO_VARIANT) \
+		MPS_ECO_ELECTRICAL=$(MPS_ROOT)/flow/eco_electrical.tcl MPS_ELECTRICAL_MARGIN=$(MPS_ELECTRICAL_MARGIN) \
 		openroad -no_init -exit $(MPS_ROOT)/flow/eco_timing.tcl \
 		2>&1 | tee $(MPS_WORK)/logs/ihp-sg13g2/mps/$(MPS_ECO_VARIANT)/6_0_eco_timing.log; exit $${PIPESTATUS[0]}
 	$(call mps_orfs,$(MPS_WORK)) FLOW_VARIANT=$(MPS_ECO_VARIANT) do-6_report do-gds
