@@ -204,7 +204,10 @@ repair_design -verbose
 # the margin allows for the nets that repair estimates from placement (closure-4: -0.068 ns
 # estimated where extraction gave -0.321 ns).
 repair_timing -setup -setup_margin 0.1 -skip_buffer_removal -max_iterations 300 -verbose
-repair_timing -hold -hold_margin 0.03 -verbose
+# The hold margin covers the gap between this session's view of the changed nets and
+# extraction: with 0.03 ns, five scan paths that repair saw as met read -0.071 ns at sign-off
+# (closure-4), a gap of 0.10 ns.
+repair_timing -hold -hold_margin 0.1 -verbose
 
 # only new and resized cells move
 set locked {}
