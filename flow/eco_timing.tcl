@@ -100,33 +100,55 @@ foreach sink $trunk_sinks {
 }
 puts "eco: [llength $trunk_sinks] clock sinks on upper-level nets buffered"
 
-# Clock root trim. Extracted, the register tree of clk came out faster than its estimate at the
-# tree stage, while the delay cells ahead of axi_clk did not (route-5 and the first ECO, slow
-# corner: clk registers at 3.025 ns mean, axi_clk at 3.332 ns, SRAM lead 0.931 ns). One small
-# delay cell behind the clk root delay adds about 0.13 ns at the slow corner and 0.08 ns at the
-# fast one to every clk register but the SRAMs, and the first axi_clk delay cell becomes a buffer,
-# 0.12 ns and 0.04 ns shorter.
+# Clock root trim. Extracted, a register tree can come out faster or slower than its estimate at
+# the tree stage, and the two trees apart (route-5 and the first ECO, slow corner: clk registers
+# at 3.025 ns mean, axi_clk at 3.332 ns). With the sign-off parasitics read, the mean register
+# arrivals of clk and axi_clk are measured at the slow corner, and while they are more than
+# 0.065 ns apart, a sg13g2_dlygate4sd1_1 (about 0.13 ns at the slow corner, 0.08 ns at the fast
+# one) goes behind the root drive of the earlier tree, at most three. The SRAM branch splits off
+# ahead of the clk root drive, so a delay there only adds to its lead.
 # A second round on a trimmed layout leaves the roots as they are.
 # (insert_buffer appends a number to the names it is given)
+proc mean_arrivals {} {
+  set means {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    set total 0.0
+    dict for {pin corners} $pins { set total [expr {$total + [dict get $corners slow]}] }
+    dict set means $clock [expr {$total / [dict size $pins] * 1e9}]
+  }
+  foreach clock {clk axi_clk} {
+    if {![dict exists $means $clock]} { error "eco: no register clock pin on $clock" }
+  }
+  return $means
+}
 set trimmed 0
 foreach inst [$block getInsts] {
-  if {[string match clock_root_trim* [$inst getName]]} { set trimmed 1 }
+  if {[string match *clock_root_trim* [$inst getName]]} { set trimmed 1 }
 }
+
+set means [mean_arrivals]
+set gap [expr {[dict get $means clk] - [dict get $means axi_clk]}]
+puts [format "eco: mean arrival clk %.3f ns, axi_clk %.3f ns (slow)" [dict get $means clk] [dict get $means axi_clk]]
 if {$trimmed} {
   puts "eco: clock roots already trimmed"
 } else {
-  foreach {name master} {clock_root_delay_1 sg13g2_dlygate4sd3_1 clock_root_drive sg13g2_buf_16 register_clock_root_delay_5 sg13g2_dlygate4sd1_1} {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
-      error "eco: clock root trim expects $name as $master"
-    }
+  foreach name {clock_root_drive register_clock_root_drive} {
+    if {[$block findInst $name] eq "NULL"} { error "eco: clock root trim expects $name" }
   }
-  set drive_location [[$block findInst clock_root_drive] getLocation]
-  insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [sta::find_pin clock_root_drive/A] \
-    -location [list [expr {[lindex $drive_location 0] / double($units)}] [expr {[lindex $drive_location 1] / double($units) + 4}]] \
-    -buffer_name clock_root_trim -net_name clock_root_trim_net
-  replace_cell register_clock_root_delay_5 sg13g2_buf_2
-  puts "eco: clock root trimmed"
+  set trims 0
+  while {abs($gap) > 0.065 && $trims < 3} {
+    set drive [expr {$gap < 0 ? "clock_root_drive" : "register_clock_root_drive"}]
+    set prefix [expr {$gap < 0 ? "clock_root_trim" : "register_clock_root_trim"}]
+    set drive_location [[$block findInst $drive] getLocation]
+    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [sta::find_pin $drive/A] \
+      -location [list [expr {[lindex $drive_location 0] / double($units)}] [expr {[lindex $drive_location 1] / double($units) + 4 * ($trims + 1)}]] \
+      -buffer_name $prefix -net_name ${prefix}_net
+    incr trims
+    set means [mean_arrivals]
+    set gap [expr {[dict get $means clk] - [dict get $means axi_clk]}]
+    puts [format "eco: delay behind %s: mean arrival clk %.3f ns, axi_clk %.3f ns" $drive [dict get $means clk] [dict get $means axi_clk]]
+  }
+  puts "eco: $trims clock root trim cells"
 }
 
 # SRAM pins whose other end lies across the macro: no vertical track is free over an SRAM, so
