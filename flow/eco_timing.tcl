@@ -221,6 +221,50 @@ puts "eco: [llength $sram_outputs] SRAM outputs and [llength $sram_inputs] SRAM 
 source $::env(MPS_ECO_ELECTRICAL)
 mps_mend_electrical $::env(MPS_ELECTRICAL_MARGIN)
 
+# Ports that meet logic with no buffer between: the scan stitching after global placement wires
+# scan_in straight to a chain's first SCD and scan_out to its last Q, which may also feed logic
+# (closure-6: 7 scan ports). A sg13g2_buf_4 beside the port takes the port's side of the net;
+# antenna diodes stay on the port's side.
+proc port_buffered {net} {
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {$master eq "sg13g2_antennanp"} continue
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} { return 0 }
+  }
+  return 1
+}
+set port_buffers 0
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [port_buffered $net]} continue
+  set name [string map {[ _ ] _} [$bterm getName]]
+  set inst [odb::dbInst_create $block $buffer_master port_buffer_$name]
+  set new_net [odb::dbNet_create $block port_buffer_${name}_net]
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2 - 25 * $units}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $new_net
+  } else {
+    $bterm disconnect
+    $bterm connect $new_net
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $new_net
+  }
+  incr port_buffers
+  puts "eco: port [$bterm getName] buffered by port_buffer_$name"
+}
+puts "eco: $port_buffers ports buffered"
+
 repair_design -verbose
 # Buffer removal would take the port buffers too (closure-4: 7 scan ports left without one), and
 # the margin allows for the nets that repair estimates from placement (closure-4: -0.068 ns
