@@ -40,35 +40,36 @@ proc mps_stronger {master} {
   return ""
 }
 
-proc mps_mend_electrical {margin} {
+# the driver of a pin's net, through the timer: the report names pins without the escapes that
+# the database keeps in bus names (closure-7: gen_buffer[11].buffer.memory/A_DIN[18] was dropped
+# by a name lookup); a pin that cannot be followed stops the ECO
+proc mps_pin_driver {name} {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} { error "eco: pin $name not found" }
+  set net [$pin net]
+  if {$net eq "NULL" || $net eq ""} { error "eco: pin $name has no net" }
+  set db_net [sta::sta_to_db_net $net]
+  if {$db_net eq "NULL" || $db_net eq ""} { error "eco: net of pin $name not found in the database" }
+  return [$db_net getFirstOutput]
+}
+
+# each driver {iterm reason buffer} becomes the drive-4 (else drive-2) cell of its function, or
+# gets a sg13g2_buf_8 beside it that takes its loads where its function has no stronger cell or
+# where buffer is set
+proc mps_mend_drivers {drivers} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
-  set drivers {}
-  foreach item [mps_near_limit $margin] {
-    lassign $item name value limit
-    set pin [sta::find_pin $name]
-    if {$pin eq "NULL" || $pin eq ""} continue
-    set net [$pin net]
-    if {$net eq "NULL" || $net eq ""} continue
-    set db_net [$block findNet [get_full_name $net]]
-    if {$db_net eq "NULL"} continue
-    set driver [$db_net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set inst [$driver getInst]
-    if {[[$inst getMaster] isBlock]} continue
-    dict set drivers [$inst getName] [list $driver $name $value $limit]
-  }
   set upsized 0
   set buffered 0
   set index 0
   dict for {name item} $drivers {
-    lassign $item driver pin value limit
+    lassign $item driver reason buffer
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    set stronger [mps_stronger $master]
+    set stronger [expr {$buffer ? "" : [mps_stronger $master]}]
     if {$stronger ne ""} {
       replace_cell $name $stronger
-      puts "eco: $pin at $value against $limit: $name $master -> $stronger"
+      puts "eco: $reason: $name $master -> $stronger"
       incr upsized
     } else {
       while {[$block findInst electrical_$index] ne "NULL"} { incr index }
@@ -82,10 +83,54 @@ proc mps_mend_electrical {margin} {
       insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
         -location [list [expr {[lindex $location 0] / double($units)}] [expr {[lindex $location 1] / double($units)}]] \
         -buffer_name electrical_$index -net_name electrical_${index}_net
-      puts "eco: $pin at $value against $limit: $name $master buffered by electrical_$index"
+      puts "eco: $reason: $name $master buffered by electrical_$index"
       incr index
       incr buffered
     }
   }
+  return [list $upsized $buffered]
+}
+
+proc mps_add_driver {drivers_var name reason {buffer 0}} {
+  upvar $drivers_var drivers
+  set driver [mps_pin_driver $name]
+  if {$driver eq "NULL"} {
+    puts "eco: $reason: driven by a port, left to the port buffers"
+    return
+  }
+  set inst [$driver getInst]
+  if {[[$inst getMaster] isBlock]} return
+  if {![dict exists $drivers [$inst getName]]} { dict set drivers [$inst getName] [list $driver $reason $buffer] }
+}
+
+proc mps_mend_electrical {margin} {
+  set drivers {}
+  foreach item [mps_near_limit $margin] {
+    lassign $item name value limit
+    # a pin far over its limit gets a buffer, since one drive size up may not bring it under
+    # (closure-7: an SRAM data input at 1.26 ns against 0.60 ns, driven by a sg13g2_sdfrbpq_1
+    # whose net also runs 290 um to the next scan flop)
+    mps_add_driver drivers $name "$name at $value against $limit" [expr {$value > 1.3 * $limit}]
+  }
+  lassign [mps_mend_drivers $drivers] upsized buffered
   puts "eco: [dict size $drivers] drivers near their slew or load limit: $upsized upsized, $buffered buffered"
+}
+
+# Endpoints within slack_bar of a setup miss whose data pin's extracted slew exceeds slew_bar (ns):
+# the slew adds to both the last cell's delay and the register's setup time, and the repair
+# below judges the nets it touches without their routed wires (closure-7: an sg13g2_o21ai_1
+# drove 120 fF into marker_timing.delay_b[29]/D at 1.79 ns of slew, with 0.66 ns of setup time,
+# where placement estimated 0.54 ns).
+proc mps_mend_endpoint_slews {slack_bar slew_bar} {
+  set drivers {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $slack_bar -sort_by_slack] {
+    set pin [get_property $path endpoint]
+    set vertex [lindex [$pin vertices] 0]
+    set slew [expr {max([$vertex slew rise max], [$vertex slew fall max]) * 1e9}]
+    if {$slew <= $slew_bar} continue
+    set name [get_full_name $pin]
+    mps_add_driver drivers $name [format "%s at %.2f ns of slack with %.2f ns of slew" $name [get_property $path slack] $slew]
+  }
+  lassign [mps_mend_drivers $drivers] upsized buffered
+  puts "eco: [dict size $drivers] drivers of slow endpoints: $upsized upsized, $buffered buffered"
 }

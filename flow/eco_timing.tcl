@@ -220,15 +220,19 @@ puts "eco: [llength $sram_outputs] SRAM outputs and [llength $sram_inputs] SRAM 
 # drivers near their slew or load limit with the extracted wires (flow/eco_electrical.tcl)
 source $::env(MPS_ECO_ELECTRICAL)
 mps_mend_electrical $::env(MPS_ELECTRICAL_MARGIN)
+mps_mend_endpoint_slews 0.1 0.8
 
 # Ports that meet logic with no buffer between: the scan stitching after global placement wires
 # scan_in straight to a chain's first SCD and scan_out to its last Q, which may also feed logic
-# (closure-6: 7 scan ports). A sg13g2_buf_4 beside the port takes the port's side of the net;
-# antenna diodes stay on the port's side.
+# (closure-6: 7 scan ports). A sg13g2_buf_4 beside the port joins the port's net to the logic,
+# which moves to a net of its own; the port keeps its net, whose name may be the port's own
+# (closure-7: moving the port of s_axi_bresp[0] off a net of that name made the netlist a loop).
+# Antenna diodes stay on the port's net, and ports tied to a constant are left as they are.
 proc port_buffered {net} {
   foreach iterm [$net getITerms] {
     set master [[[$iterm getInst] getMaster] getName]
     if {$master eq "sg13g2_antennanp"} continue
+    if {[string match sg13g2_tie* $master]} { return 1 }
     if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} { return 0 }
   }
   return 1
@@ -246,19 +250,17 @@ foreach bterm [$block getBTerms] {
   set y [expr {([$box yMin] + [$box yMax]) / 2 - 25 * $units}]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
+    $iterm disconnect
+    $iterm connect $new_net
+  }
   if {[$bterm getIoType] eq "INPUT"} {
-    foreach iterm [$net getITerms] {
-      if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
-      $iterm disconnect
-      $iterm connect $new_net
-    }
     [$inst findITerm A] connect $net
     [$inst findITerm X] connect $new_net
   } else {
-    $bterm disconnect
-    $bterm connect $new_net
-    [$inst findITerm A] connect $net
-    [$inst findITerm X] connect $new_net
+    [$inst findITerm A] connect $new_net
+    [$inst findITerm X] connect $net
   }
   incr port_buffers
   puts "eco: port [$bterm getName] buffered by port_buffer_$name"
