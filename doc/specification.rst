@@ -445,10 +445,27 @@ RTL freeze from the trial synthesis area and then becomes one of the
 specification's limits.
 
 The trial synthesis gave 0.622 mm2 of standard cells, a quarter above the
-estimate. The floorplan script then derives a die of 2,069.76 by 1,379.70 um
-and a core of 2,034.24 by 1,341.90 um, with margins of 17.76 and 18.90 um that
-put the core on the site and row grid (run place-5). These figures stand until
-RTL freeze.
+estimate, and the floorplan script derived a die of 2,069.76 by 1,379.70 um
+from it (run place-5).
+
+RTL freeze is declared at commit ``efeb189``, the RTL that registers the
+accumulator slot select and forms the rotator products in two steps (runs
+closure-4 and closure-5 called for it). Its synthesis gives 0.686 mm2 of
+standard cells without the buffers that ABC inserts (run synth-6), and at 52%
+utilization the floorplan script derives:
+
+==================================  ==================================
+Item                                Frozen outline
+==================================  ==================================
+Die                                 2,115.36 by 1,409.94 um, 2.983 mm2
+Core                                2,079.84 by 1,372.14 um, 2.854 mm2
+Margins                             17.76 um east and west, 18.90 um
+                                    north and south
+Utilization at the floorplan        51.8%
+==================================  ==================================
+
+The margins put the core on the site and row grid. Later RTL changes need a
+reason from a report, a review or a failing test, written in the commit.
 
 SRAM field
 ~~~~~~~~~~

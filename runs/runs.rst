@@ -131,6 +131,56 @@ for completeness. Area is standard-cell area without macros.
      - not run
      - 
      - 
+   * - synth-6
+     - ``efeb189``
+     - synthesis, registered slot select, two-step rotator products
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 42,792
+     - 685,841
+   * - place-6
+     - ``efeb189``
+     - detailed placement (clean clone, ``make signoff``)
+     - -0.040
+     - -0.06
+     - -0.561
+     - not routed
+     - not routed
+     - 
+     - 
+   * - cts-6
+     - ``efeb189``
+     - clock tree
+     - -0.047
+     - -0.05
+     - +0.050 (fast)
+     - not routed
+     - not routed
+     - 
+     - 
+   * - route-6
+     - ``efeb189``
+     - global route (0 overflow), detailed route, GDS
+     - -1.152 (extracted, read by the ECO)
+     - -15.72
+     - -0.091 (fast)
+     - 0
+     - 0 (router)
+     - 
+     - 
+   * - closure-6
+     - ``efeb189`` (ECO scripts of ``fed6e33``)
+     - timing ECO on route-6; whole sign-off run, own checks
+     - -0.218 (extracted)
+     - -0.54
+     - +0.083 (fast)
+     - 
+     - 0
+     - 56,298
+     - 973,883
 
 Records
 -------
@@ -144,3 +194,4 @@ Records
 - Own checks of the final layout: clock tree and TopMetal2
 - First routed layout (route-5)
 - Timing ECO on the routed layout (eco-2, eco-4; sign-off runs closure-2 and closure-4)
+- Pipelined slot select and rotator products, and a whole ``make signoff`` (synth-6 to closure-7)

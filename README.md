@@ -9,85 +9,96 @@ sample every four cycles. It is one flat block on IHP SG13G2 at 137.5 MHz with
 16 single-port SRAMs (256 x 32) and an AXI4-Lite register port on a
 synchronous half-rate clock.
 
-![Routed block, run closure-4](doc/images/mps_final.png)
+![Routed block, run closure-7](doc/images/mps_final.png)
 
-The picture is the routed layout of run closure-4 (commit `6d14265`): the
-logic field under the north pins, the 16 SRAMs in four columns and two bands
-in the south half with their pin channels, and the TopMetal1 supply straps
-running north to south. It is written by `flow/layout_image.tcl`.
+The picture is the routed layout after the second ECO round of run closure-7
+(RTL of `efeb189`): the logic field under the north pins, the 16 SRAMs in four
+columns and two bands in the south half with their pin channels, and the
+TopMetal1 supply straps running north to south. It is written by
+`flow/layout_image.tcl`.
 
 ## Targets
 
 Figures name the run that made them, listed in `runs/runs.rst` with its
-records. The routed figures are from the whole sign-off run `closure-4` on
-the layout after the timing ECO, with extracted parasitics and 5% OCV, and
-from the project's own checks on the same layout.
+records. The routed figures are from run closure-6: one `make signoff` from a
+clean clone of `efeb189` (layout, one timing ECO round, the whole sign-off run
+with extracted parasitics and 5% OCV, and the project's own checks on the same
+layout). Its ECO scripts are those of `fed6e33`, pulled into the clone before
+that stage; they change nothing before it.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup | 7.27 ns, setup uncertainty 0.22 ns, 5% derate, slow corner | WNS -0.321 ns, 102 endpoints, TNS -10.04 ns (correlator accumulators) | closure-4, `6d14265` |
-| Hold | 0.05 ns uncertainty, fast corner too | -0.071 ns on 5 scan paths at the fast corner; met at slow and typical | closure-4, `6d14265` |
-| AXI4-Lite clock | 14.55 ns at most, 14.54 ns in the SDC | worst `axi_clk` endpoint +1.04 ns at the slow corner | closure-4, `6d14265` |
-| Port budgets | pnl_* 2.55 ns in, beam_* 2.9 ns out, s_axi_* 7.3 ns both ways | met; sign-off `sdc` and `clocks` pass | closure-4, `6d14265` |
-| Throughput | one beam sample every 4 cycles | 4.00 cycles (`bench_beam_interval_cycles`) | bench workload, `84c1938` |
-| Latency | at most 18 cycles plus 4 B_p | 14 cycles (`bench_latency_cycles`) | bench workload, `84c1938` |
-| Starting utilization | 52% | 51.8% at the floorplan, 62.1% routed (cells and SRAMs) | place-5, closure-4 |
-| Outline | 3:2, north edge long | die 2,069.76 x 1,379.70 um (not yet frozen) | place-5, closure-4 |
-| Pins | 346 on the north edge in the hub's order | 346, order checked on the final layout | closure-4, own floorplan check |
-| Size | about 34,000 cells as placed | 47,228 placed standard cells (`LANES = 4`) | place-5 |
-| SRAM clock lead | at least 1.0 ns before the address and write registers, slow corner | 1.113 ns (fast 0.536 ns) | closure-4, own clock check |
-| Clock trees | `axi_clk` balanced to `clk`, fanout 8 at most | mean arrivals 0.022 ns apart (slow), 0.035 ns (fast); largest fanout 8; no clock pin over its slew limit | closure-4, own clock check |
-| Skew and insertion delay | reported | `clk` 2.845 to 3.534 ns at slow (skew 0.689 ns), `axi_clk` 3.184 to 3.348 ns (0.164 ns) | closure-4, own clock check |
-| Scan | six chains, every bit shifts through | 6 chains of 345 to 1,220 cells, all bits out | closure-4, own scan check |
-| TopMetal2 | nothing drawn on it | no shape | closure-4, own check |
-| Static IR drop | 3% per rail | 0.154% (1.85 mV) at 87.1 mW on the bench workload | closure-4, `6d14265` |
-| DRC, LVS, antennas, routing | clean | DRC 0, LVS clean (SRAMs as black boxes), no antenna or router violation | closure-4, `6d14265` |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass, `slack` and `electrical` fail; every failing item is now a row in `signoff/pending` (a rerun of those two checks reads OPEN) | closure-4, `6d14265` |
+| Core clock, setup | 7.27 ns, setup uncertainty 0.22 ns, 5% derate, slow corner | WNS -0.218 ns, 9 endpoints, TNS -0.54 ns (`marker_timing.delay_b`); met at typical and fast | closure-6, `efeb189` |
+| Hold | 0.05 ns uncertainty, fast corner too | met at every corner and mode, worst +0.083 ns (fast) | closure-6, `efeb189` |
+| AXI4-Lite clock | 14.55 ns at most, 14.54 ns in the SDC | met; sign-off `slack` passes for `axi_clk` | closure-6, `efeb189` |
+| Port budgets | pnl_* 2.55 ns in, beam_* 2.9 ns out, s_axi_* 7.3 ns both ways | met; sign-off `sdc`, `clocks` and output checks pass; port skew 0.190 ns | closure-6, `efeb189` |
+| Throughput | one beam sample every 4 cycles | 4.00 cycles (`bench_beam_interval_cycles`) | closure-6 bench, `efeb189` |
+| Latency | at most 18 cycles plus 4 B_p | 14 cycles (`bench_latency_cycles`) | closure-6 bench, `efeb189` |
+| Starting utilization | 52% | 51.8% at the floorplan, 61.9% routed (cells and SRAMs) | closure-6 |
+| Outline | 3:2, north edge long | die 2,115.36 x 1,409.94 um, frozen with the RTL | synth-6, closure-6 |
+| Pins | 346 on the north edge in the hub's order | 346, order checked on the final layout | closure-6, own floorplan check |
+| Size | about 34,000 cells as placed | 56,298 placed standard cells (`LANES = 4`) | closure-6 |
+| SRAM clock lead | at least 1.0 ns before the address and write registers, slow corner | 1.362 ns (fast 0.650 ns) | closure-6, own clock check |
+| Clock trees | `axi_clk` balanced to `clk`, fanout 8 at most | mean arrivals 0.093 ns apart at slow and fast (bar 0.1 ns); largest fanout 8; no clock pin over its slew limit | closure-6, own clock check |
+| Skew and insertion delay | reported | `clk` 3.183 to 3.560 ns at slow (skew 0.377 ns), `axi_clk` 3.202 to 3.410 ns (0.208 ns); fast `clk` 1.422 to 1.609 ns | closure-6, own clock check |
+| Scan | six chains, every bit shifts through | 6 chains (345 on `axi_clk`, 5 x 1,313 on `clk`), all 6,910 scan cells in a chain, all bits out | closure-6, own scan check |
+| TopMetal2 | nothing drawn on it | no shape | closure-6, own check |
+| Static IR drop | 3% per rail | 0.217% (2.61 mV) at 97.8 mW on the bench workload | closure-6, `efeb189` |
+| DRC, LVS, antennas, routing | clean | DRC 0, LVS clean (SRAMs as black boxes), no antenna or router violation | closure-6, `efeb189` |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass; `slack` (setup above), `electrical` (one SRAM data input at 1.195 ns of slew against 0.595 ns; 7 scan ports without buffer) and `record` (the figures of the new RTL against the recorded closure-4 figures) fail | closure-6, `efeb189` |
 
-The placed count is about 14,000 cells over the requirements' figure. Only
+The placed count is about 22,000 cells over the requirements' figure. Only
 four rotator lanes give the required throughput, so `LANES` stays 4; see the
 trial synthesis record. The design is one flat block, so there is no timing
 across a hierarchy to check.
 
 ## Status
 
+RTL freeze is declared at `efeb189`, with the outline above (die 2,115.36 x
+1,409.94 um, 2.983 mm2; core 2,079.84 x 1,372.14 um; margins 17.76 and
+18.90 um). The specification's Outline section gives it. Later RTL changes
+need a reason from a report, a review or a failing test, written in the
+commit.
+
 Closed:
 - Specification, interface, design review table and integration notes in `doc/`.
-- Reference model, full RTL and self-checking testbench (eleven runs). Mutants
-  30 of 30 and 20 of 20, coverage 100% of lines and branches (coverage now
-  runs in CI).
+- Reference model, full RTL and self-checking testbench (eleven runs). Mutants,
+  coverage (100% of lines and branches) and bench pass on the frozen RTL;
+  coverage runs in CI.
 - Constraints for the `func` and `shift` modes, with the reset pins as
   asynchronous inputs bounded to their synchronizers and listed as reset
   crossings.
 - The whole flow to GDS: floorplan, scan, clock trees with the SRAM branch,
   global and detailed routing with no violation, antenna repair, fill, and a
-  scripted timing ECO on the routed layout (`make eco-timing`).
-- The whole sign-off run on the routed full-size design in both modes at all
-  corners (run closure-4), and the project's own checks on the same layout:
-  scan shift, four-state reset run, clock trees, floorplan and pins, and
-  TopMetal2.
+  scripted timing ECO on the routed layout.
+- One `make signoff` from a clean clone (run closure-6, 171 minutes) reached
+  a verdict on the routed full-size design in both modes at all corners, and
+  the project's own checks passed on the same layout: scan shift, four-state
+  reset run, clock trees, floorplan and pins, and TopMetal2.
 
 Open:
-- Sign-off is not passed. Setup misses by 0.32 ns on the correlator
-  accumulators, hold by 0.07 ns on five scan paths at the fast corner, and
-  some slew, load and port-buffer items remain; each stands in
-  `signoff/pending` with its figure and cause. A second ECO round on the
-  extracted layout (run closure-5, timing and layout checks only) closed hold
-  but left setup at -0.357 ns, now on the rotator multipliers: sizing on the
-  routed layout does not close the arithmetic paths, which need a pipeline
-  stage or synthesis for speed.
-- RTL freeze is not declared, for the reason above. The RTL has not changed
-  since `2c46e90`.
-- `make signoff` has not yet run from a clean checkout. The stages of run
-  closure-4 were run one by one in the working build, with the same scripts.
-- 192 of the 512 SRAM read registers are placed more than 100 um from their
-  SRAM; the timing ECO buffers the nets that detour round a macro, but the
-  placement is not fenced.
+- Sign-off is not passed (closure-6, above). Further ECO rounds on the
+  extracted layout are scripted in `make signoff` (three rounds); their runs
+  are recorded in `runs/` as they finish. The second round's first run
+  (closure-7) met the port buffers but broke two tied AXI response ports into
+  loops and missed one SRAM input slew and setup by 0.173 ns; each fault is
+  fixed in the ECO scripts (`1f7af91`).
+- The three-round `make signoff` has not run as one command from a clean
+  checkout; its rounds ran one by one in the clone of closure-6.
+- `signoff/pending` holds only the project's row on the locked cell-count
+  limit; the misses of closure-6 are listed above and in the run record.
+- 192 of the 512 SRAM read registers were placed more than 100 um from their
+  SRAM in the closure-4 layout; the placement is not fenced, and the count was
+  not taken again on the new layout.
 - The ECO revision (panel drop-out blanking). The hand-off views were built
   once from closure-4 (`make views`), but nothing has read them yet.
 - The reset X check sees a missing reset only on a flop that holds its own
   value (a flop reloaded every cycle from reset flops, such as `beam_valid`,
   is not seen).
+- Synthesis maps adders as ripple carries: ABC's area script recovers area up
+  to the design's longest path. A required time on its map step changed
+  nothing, and mapping without area recovery doubled the logic area (see the
+  closure-6 record).
 
 ## Tools
 
@@ -106,17 +117,18 @@ are read from the PDK at run time.
 | `make vectors` | Regenerates `tests/cases/` from the reference model |
 | `make place` | Synthesis, floorplan, power grid and placement in `build/flow/` |
 | `make cts`, `grt`, `route`, `final` | Clock trees, global routing, detailed routing, fill and GDS of the flow variant `base` |
-| `make eco-timing` | Timing ECO on the routed base layout with sign-off's parasitics, written as the flow variant `closure` |
-| `make signoff` | The whole level from the sources: layout, timing ECO, `signoff run signoff/mps.toml` and the own checks; fails if any of them fails |
+| `make eco-timing` | One timing ECO round on a routed layout with sign-off's parasitics (`MPS_ECO_SOURCE`, `MPS_ECO_VARIANT`, `MPS_ECO_SIGNOFF`) |
+| `make signoff` | The whole level from the sources: layout, three timing ECO rounds (variants `closure`, `closure2`, `closure3`), `signoff run signoff/mps.toml` on `closure3` and the own checks; fails if any of them fails |
 | `make own-checks` | The own checks on the final layout: reset X, scan shift, floorplan and pins, clock trees at each corner and mode, TopMetal2 |
 | `make views` | Hand-off views of the final layout in `build/views/` |
 | `make check-reset-x` | Four-state Icarus run of the RTL through both resets |
 | `make check-scan` | Shifts patterns through every scan chain of a netlist (`SCAN_DB=`) |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
-committed files. A whole `make signoff` takes about four hours on this
-machine: detailed routing with antenna repair about an hour, the timing ECO
-about 45 minutes, and the sign-off run about an hour, most of it DRC.
+committed files. `make signoff` with one ECO round took 171 minutes on this
+machine (closure-6): detailed routing with antenna repair 58 minutes, the ECO
+round about 20 minutes, and the sign-off run 56 minutes, most of it DRC. Each
+further ECO round adds about 25 minutes and a parasitics run of 3.
 
 ## Layout of the repository
 
@@ -134,8 +146,7 @@ about 45 minutes, and the sign-off run about an hour, most of it DRC.
 | `doc/` | Specification, interface, design review, integration notes |
 | `runs/` | Run table and records |
 
-Figures in this file come from commits `6d14265` (routed layout, timing ECO
-and sign-off run closure-4, whose RTL is that of `2c46e90`), `db5fccb` (the
-second ECO round, closure-5), `e2c41d2` (placement) and `84c1938` (bench).
-The landing checks last ran in full on `c029d73`; the commits after it change
-the README and run records only.
+Figures in this file come from commit `efeb189` (RTL, synthesis, layout and
+the sign-off run closure-6, with the ECO scripts of `fed6e33`); the closure-4
+and closure-5 figures in `runs/` are from `6d14265` and `db5fccb`. The landing
+checks (`bash .ci/run` on a clean clone) last ran in full on `5975dea`.
