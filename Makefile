@@ -19,11 +19,13 @@ check-function:
 check-early:
 	$(SIGNOFF) --early build/ci-flow/results/ihp-sg13g2/mps/base/3_3_place_gp.odb --out build/signoff/early -j $(JOBS)
 
-# the whole level from a clean checkout: the layout to GDS, three rounds of the timing ECO on the
+# the whole level from a clean checkout: the layout to GDS, four rounds of the timing ECO on the
 # routed database, each with the parasitics that sign-off extracted from the layout before it
-# (variants closure, closure2 and closure3), the whole sign-off run in both modes on closure3, then
-# the project's own checks; every step runs, and the target fails if any of them fails
+# (variants closure, closure2, closure3 and closure4), the whole sign-off run in both modes on
+# closure4, then the project's own checks; every step runs, and the target fails if any of them
+# fails
 SIGNOFF_OUT ?= build/signoff/mps
+MPS_ECO_ROUNDS = base:closure closure:closure2 closure2:closure3 closure3:closure4
 
 .PHONY: layout signoff
 
@@ -36,12 +38,11 @@ layout:
 
 signoff: layout
 	status=0; \
-	$(SIGNOFF) -D variant=base --only parasitics --out build/signoff/base-parasitics -j $(JOBS) || status=1; \
-	$(MAKE) eco-timing MPS_ECO_SOURCE=base MPS_ECO_VARIANT=closure MPS_ECO_SIGNOFF=$(CURDIR)/build/signoff/base-parasitics || status=1; \
-	$(SIGNOFF) -D variant=closure --only parasitics --out build/signoff/closure-parasitics -j $(JOBS) || status=1; \
-	$(MAKE) eco-timing MPS_ECO_SOURCE=closure MPS_ECO_VARIANT=closure2 MPS_ECO_SIGNOFF=$(CURDIR)/build/signoff/closure-parasitics || status=1; \
-	$(SIGNOFF) -D variant=closure2 --only parasitics --out build/signoff/closure2-parasitics -j $(JOBS) || status=1; \
-	$(MAKE) eco-timing MPS_ECO_SOURCE=closure2 MPS_ECO_VARIANT=closure3 MPS_ECO_SIGNOFF=$(CURDIR)/build/signoff/closure2-parasitics || status=1; \
+	for round in $(MPS_ECO_ROUNDS); do \
+	  source=$${round%%:*}; variant=$${round#*:}; \
+	  $(SIGNOFF) -D variant=$$source --only parasitics --out build/signoff/$$source-parasitics -j $(JOBS) || status=1; \
+	  $(MAKE) eco-timing MPS_ECO_SOURCE=$$source MPS_ECO_VARIANT=$$variant MPS_ECO_SIGNOFF=$(CURDIR)/build/signoff/$$source-parasitics || status=1; \
+	done; \
 	$(SIGNOFF) --out $(SIGNOFF_OUT) -j $(JOBS) || status=1; \
 	$(MAKE) -k own-checks SIGNOFF_OUT=$(SIGNOFF_OUT) || status=1; \
 	exit $$status

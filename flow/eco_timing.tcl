@@ -221,6 +221,7 @@ puts "eco: [llength $sram_outputs] SRAM outputs and [llength $sram_inputs] SRAM 
 source $::env(MPS_ECO_ELECTRICAL)
 mps_mend_electrical $::env(MPS_ELECTRICAL_MARGIN)
 mps_mend_endpoint_slews 0.1 0.8
+mps_gate_skew 0.4
 
 # Ports that meet logic with no buffer between: the scan stitching after global placement wires
 # scan_in straight to a chain's first SCD and scan_out to its last Q, which may also feed logic

@@ -96,7 +96,7 @@ eco-timing:
 
 # hand-off views of the signed-off layout
 MPS_VIEWS ?= $(MPS_ROOT)/build/views
-MPS_VIEW_SOURCE ?= $(MPS_WORK)/results/ihp-sg13g2/mps/closure3
+MPS_VIEW_SOURCE ?= $(MPS_WORK)/results/ihp-sg13g2/mps/closure4
 MPS_VIEW_SIGNOFF ?= $(MPS_ROOT)/build/signoff/mps
 mps_spef_slow = slow_1p08V_125C
 mps_spef_fast = fast_1p32V_m40C
