@@ -210,3 +210,65 @@ unfollowed pin stops the ECO, a pin over 1.3 times its limit gets a buffer,
 and the drivers of endpoints within 0.1 ns of a miss whose data slew is over
 0.8 ns are mended. A trial on the closure2 layout with its parasitics found
 the SRAM input and the two slow ``delay_b`` endpoints.
+
+Second and third ECO rounds (run closure-8)
+-------------------------------------------
+
+Scripts of ``1f7af91``, in the clone of closure-6: round 2 again from the
+closure-6 layout with its parasitics (variant ``closure2``, replacing the
+layout of closure-7), sign-off's parasitics of it (``--only parasitics``),
+then round 3 (variant ``closure3``), and the whole sign-off run on it. The
+ECOs' own lines::
+
+    round 2 (closure2)
+    before slow  setup WNS  -0.218 ns  TNS    -0.54 ns  hold WNS   0.259 ns
+    eco: gen_buffer[11].buffer.memory.memory/A_DIN[18] at 1.20 against 0.60:
+         gen_buffer\[11\].buffer.write_word\[18\]$_DFF_PN0_ sg13g2_sdfrbpq_1 buffered by electrical_0
+    eco: 10 drivers near their slew or load limit: 8 upsized, 2 buffered
+    eco: marker_timing.delay_b[29]$_DFFE_PN0P_/D at -0.22 ns of slack with 1.79 ns of slew:
+         _154425_ sg13g2_o21ai_1 buffered by electrical_0
+    eco: 3 drivers of slow endpoints: 1 upsized, 2 buffered
+    eco: 8 ports buffered
+    eco: 24 cells added, 125 nets rerouted
+    repair slow  setup WNS   0.036 ns  TNS     0.00 ns  hold WNS   0.287 ns
+
+    round 3 (closure3), with the parasitics of closure2
+    before slow  setup WNS  -0.073 ns  TNS    -0.15 ns  hold WNS   0.290 ns
+    eco: 1 drivers near their slew or load limit: 1 upsized, 0 buffered
+    eco: 1 drivers of slow endpoints: 1 upsized, 0 buffered
+    eco: 2 cells added, 26 nets rerouted
+    repair slow  setup WNS   0.081 ns  TNS     0.00 ns  hold WNS   0.290 ns
+
+(``insert_buffer`` appends a number to the names it is given, so the two
+``electrical_0`` above are different cells; the log repeats the name it asked
+for.)
+
+Sign-off of ``closure3`` (``signoff run signoff/mps.toml --record``):
+electrical, structure, equiv and rtl now pass, and hold is met everywhere.
+Setup still fails::
+
+    fail setup/func/slow_1p08V_125C: -0.10517 ns (at least 0),
+        phase_solver.step[0]$_DFFE_PN0P_/Q to phase_solver.cordic.x[25]$_DFF_PN0_/D;
+        6 of 14644 endpoints miss, by 0.2599 ns in all
+
+The CORDIC registers sit behind the clock gate
+``phase_solver.cordic.vector_gate``; their clock arrives at 3.109 ns, the
+launching ``step`` register's at 3.516 ns, so the path loses 0.41 ns to skew
+before its 26-bit ripple carry. Before round 3 the same endpoint read
+-0.03 ns; round 3 resized five cells on these paths, which its own view put at
++0.081 ns, and the routed result was -0.105 ns. A session that loads the
+closure3 layout with sign-off's parasitics and the flow's SDC reads the same
+-0.11 ns, so the gap lies in the round's estimate of the nets it rerouted, not
+in the timer.
+
+The rest of the run: SIGNOFF FAIL with 27 checks passing (drc in 3,405 s,
+lvs, rtl, equiv, gatesim, crossings, structure, clocks, electrical, routing,
+antenna, grid, power 97.8 mW, ir 0.215%, goals), ``record`` not applicable
+because the run recorded its figures (``--record``, now in
+``runs/signoff.csv``). Hold +0.099 ns at the fast corner; clock skew 0.376 ns;
+56,346 placed cells. The own checks were not run on this layout.
+
+A fourth round (``a2fb1f8``) delays the CORDIC clock gate, which the ECO now
+does for any clock gate whose registers capture misses from outside their
+group while every path they launch outside it has 0.4 ns of room; a trial on
+closure3 with its parasitics picked that one gate of 130.

@@ -181,6 +181,26 @@ for completeness. Area is standard-cell area without macros.
      - 0
      - 56,298
      - 973,883
+   * - closure-7
+     - ``40cd19f``
+     - second ECO round on closure-6; sign-off stopped in DRC
+     - -0.173 (extracted)
+     - -0.32
+     - 
+     - 
+     - not run
+     - 
+     - 
+   * - closure-8
+     - ``1f7af91``
+     - second and third ECO rounds on closure-6; whole sign-off run
+     - -0.105 (extracted)
+     - -0.26
+     - +0.099 (fast)
+     - 
+     - 0
+     - 56,346
+     - 974,567
 
 Records
 -------
@@ -194,4 +214,4 @@ Records
 - Own checks of the final layout: clock tree and TopMetal2
 - First routed layout (route-5)
 - Timing ECO on the routed layout (eco-2, eco-4; sign-off runs closure-2 and closure-4)
-- Pipelined slot select and rotator products, and a whole ``make signoff`` (synth-6 to closure-7)
+- Pipelined slot select and rotator products, and a whole ``make signoff`` (synth-6 to closure-8)
