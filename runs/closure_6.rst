@@ -272,3 +272,48 @@ A fourth round (``a2fb1f8``) delays the CORDIC clock gate, which the ECO now
 does for any clock gate whose registers capture misses from outside their
 group while every path they launch outside it has 0.4 ns of room; a trial on
 closure3 with its parasitics picked that one gate of 130.
+
+Fourth ECO round (run closure-9)
+--------------------------------
+
+Scripts of ``a2fb1f8``, round 4 on the closure3 layout with the parasitics of
+closure-8, then the whole sign-off run (``--record``) and the own checks. The
+ECO's lines::
+
+    before slow  setup WNS  -0.105 ns  TNS    -0.26 ns  hold WNS   0.288 ns
+    eco: phase_solver.cordic.vector_gate.gate: 110 registers capture from outside at -0.105 ns
+         and launch to outside with more than 0.4 ns, clock delayed by gate_skew_0
+    eco: 1 of 130 clock gates delayed
+    [INFO RSZ-0051] Resized 3 instances: 3 up, 0 up match, 0 down, 0 VT
+    [INFO RSZ-0032] Inserted 8 hold buffers.
+    eco: 9 cells added, 28 nets rerouted
+    repair slow  setup WNS   0.101 ns  TNS     0.00 ns  hold WNS   0.288 ns
+    repair fast  setup WNS   3.296 ns  TNS     0.00 ns  hold WNS   0.101 ns
+
+Sign-off's timing on the closure4 layout (``timing/*/sta.tsv``): worst setup
++0.024 ns at the slow corner (``gen_rotator[3].rotator.sine[3]`` to
+``low_qs[18]``), worst hold +0.100 ns at the fast corner; ``slack`` passes all
+42 items.
+
+The whole sign-off run on closure4 (``signoff run signoff/mps.toml --out
+build/signoff/closure4 --record``) ended::
+
+    PASS  drc          3 of 3 items passed, 3984 s
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF PASS mps: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+``lock`` had no locked copy to compare with in the clone, which lies outside
+the project's folder; the landing checks run it on the checkout. Figures:
+56,355 placed cells, 974,725 um2 of cells, 61.9% routed utilization, 3.109 m of
+wire, 97.9 mW, IR drop 0.215%, clock skew 0.376 ns, port skew 0.192 ns.
+
+Own checks on closure4 (``make -k own-checks``), all pass: reset X; scan shift
+(six chains, 6,910 scan cells, every bit out); floorplan and pins; clock trees
+at slow and fast in func and shift (mean arrivals 0.098 ns apart at slow,
+0.094 ns at fast, bar 0.1 ns; SRAM lead 1.368 ns at slow; largest fanout 8; no
+clock pin over its slew limit); TopMetal2 empty.
+
+Setup is met by 0.024 ns. The rounds' own estimates were 0.15 to 0.19 ns
+better than sign-off's reading after rerouting (closure-7, closure-8), so a
+rebuild from the sources may need one more round; ``make signoff`` has not run
+the four rounds as one command.

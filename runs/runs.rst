@@ -201,6 +201,16 @@ for completeness. Area is standard-cell area without macros.
      - 0
      - 56,346
      - 974,567
+   * - closure-9
+     - ``a2fb1f8``
+     - fourth ECO round on closure-8; whole sign-off run (SIGNOFF PASS), own checks
+     - +0.024 (extracted)
+     - 0.00
+     - +0.100 (fast)
+     - 
+     - 0
+     - 56,355
+     - 974,725
 
 Records
 -------
@@ -214,4 +224,4 @@ Records
 - Own checks of the final layout: clock tree and TopMetal2
 - First routed layout (route-5)
 - Timing ECO on the routed layout (eco-2, eco-4; sign-off runs closure-2 and closure-4)
-- Pipelined slot select and rotator products, and a whole ``make signoff`` (synth-6 to closure-8)
+- Pipelined slot select and rotator products, and a whole ``make signoff`` (synth-6 to closure-9)

@@ -2,16 +2,16 @@ name,figure,value
 mps,bench_beam_interval_cycles,4
 mps,bench_cycles,8434
 mps,bench_latency_cycles,14
-mps,cell_area_um2,974567
+mps,cell_area_um2,974725
 mps,core_area_um2,2.85383e+06
 mps,die_area_um2,2.98253e+06
 mps,excepted_endpoints,10
 mps,exceptions,7
-mps,hold_slack_ns,0.099062
+mps,hold_slack_ns,0.099687
 mps,max_delays_ns,15
 mps,period_ns,7.27
-mps,power_mw,97.8433
-mps,setup_slack_ns,-0.105169
+mps,power_mw,97.8538
+mps,setup_slack_ns,0.02388
 mps,synth_cells,85117
 mps,timed_endpoints,43358
-mps,wire_length_um,3.10908e+06
+mps,wire_length_um,3.10915e+06

@@ -9,11 +9,10 @@ sample every four cycles. It is one flat block on IHP SG13G2 at 137.5 MHz with
 16 single-port SRAMs (256 x 32) and an AXI4-Lite register port on a
 synchronous half-rate clock.
 
-![Routed block, run closure-7](doc/images/mps_final.png)
+![Routed block, run closure-9](doc/images/mps_final.png)
 
-The picture is the routed layout after the first run of the second ECO round
-(closure-7, RTL of `efeb189`; the layouts of closure-8 differ from it in a few
-dozen cells): the logic field under the north pins, the 16 SRAMs in four
+The picture is the signed-off layout (run closure-9, variant `closure4`, RTL of
+`efeb189`): the logic field under the north pins, the 16 SRAMs in four
 columns and two bands in the south half with their pin channels, and the
 TopMetal1 supply straps running north to south. It is written by
 `flow/layout_image.tcl`.
@@ -21,35 +20,36 @@ TopMetal1 supply straps running north to south. It is written by
 ## Targets
 
 Figures name the run that made them, listed in `runs/runs.rst` with its
-records. Run closure-6 is one `make signoff` from a clean clone of `efeb189`
-(layout, one timing ECO round, the whole sign-off run with extracted
-parasitics and 5% OCV, and the project's own checks); its ECO scripts are those
-of `fed6e33`, pulled into the clone before that stage, which change nothing
-before it. Run closure-8 continued on the same layout with two more ECO rounds
-(scripts of `1f7af91`) and a whole sign-off run, recorded in
-`runs/signoff.csv`.
+records. The layout was built by one `make signoff` from a clean clone of
+`efeb189` (run closure-6: layout, one timing ECO round, a whole sign-off run
+and the own checks). Three more ECO rounds followed on that layout, one by one
+with the same targets, each with the parasitics that sign-off extracted from
+the round before (closure-8 with the scripts of `1f7af91`, closure-9 with those
+of `a2fb1f8`). Run closure-9's whole sign-off run, with extracted parasitics
+and 5% OCV in both modes at the slow, typical and fast corners, reads
+**SIGNOFF PASS**, and its figures are recorded in `runs/signoff.csv`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup | 7.27 ns, setup uncertainty 0.22 ns, 5% derate, slow corner | WNS -0.105 ns, 6 endpoints, TNS -0.26 ns (CORDIC registers behind their clock gate); met at typical and fast | closure-8, `efeb189` / `1f7af91` |
-| Hold | 0.05 ns uncertainty, fast corner too | met at every corner and mode, worst +0.099 ns (fast) | closure-8 |
-| AXI4-Lite clock | 14.55 ns at most, 14.54 ns in the SDC | met | closure-8 |
-| Port budgets | pnl_* 2.55 ns in, beam_* 2.9 ns out, s_axi_* 7.3 ns both ways | met; sign-off `sdc`, `clocks` and output checks pass; port skew 0.189 ns | closure-8 |
-| Electrical | Liberty and SDC slew, load and fanout limits; a buffer at every port | met at every corner and mode (`electrical` passes) | closure-8 |
-| Throughput | one beam sample every 4 cycles | 4.00 cycles (`bench_beam_interval_cycles`) | closure-8 bench, `efeb189` |
-| Latency | at most 18 cycles plus 4 B_p | 14 cycles (`bench_latency_cycles`) | closure-8 bench, `efeb189` |
-| Starting utilization | 52% | 51.8% at the floorplan, 61.9% routed (cells and SRAMs) | closure-6, closure-8 |
-| Outline | 3:2, north edge long | die 2,115.36 x 1,409.94 um, frozen with the RTL | synth-6, closure-6 |
-| Pins | 346 on the north edge in the hub's order | 346, order checked on the final layout | closure-6, own floorplan check |
-| Size | about 34,000 cells as placed | 56,346 placed standard cells (`LANES = 4`) | closure-8 |
-| SRAM clock lead | at least 1.0 ns before the address and write registers, slow corner | 1.362 ns (fast 0.650 ns) | closure-6, own clock check |
-| Clock trees | `axi_clk` balanced to `clk`, fanout 8 at most | mean arrivals 0.093 ns apart at slow and fast (bar 0.1 ns); largest fanout 8; no clock pin over its slew limit | closure-6, own clock check |
-| Skew and insertion delay | reported | `clk` 3.183 to 3.560 ns at slow (skew 0.377 ns), `axi_clk` 3.202 to 3.410 ns (0.208 ns); fast `clk` 1.422 to 1.609 ns | closure-6, own clock check |
-| Scan | six chains, every bit shifts through | 6 chains (345 on `axi_clk`, 5 x 1,313 on `clk`), all 6,910 scan cells in a chain, all bits out | closure-6, own scan check |
-| TopMetal2 | nothing drawn on it | no shape | closure-6, own check |
-| Static IR drop | 3% per rail | 0.215% (2.58 mV) at 97.8 mW on the bench workload | closure-8 |
-| DRC, LVS, antennas, routing | clean | DRC 0, LVS clean (SRAMs as black boxes), no antenna or router violation | closure-8 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass, `slack` fails (setup above). closure-6 before it: 26 pass, `slack`, `electrical` and `record` failed | closure-8 |
+| Core clock, setup | 7.27 ns, setup uncertainty 0.22 ns, 5% derate, slow corner | met, worst +0.024 ns (`gen_rotator[3]` partial product) | closure-9, `efeb189` / `a2fb1f8` |
+| Hold | 0.05 ns uncertainty, fast corner too | met at every corner and mode, worst +0.100 ns (fast) | closure-9 |
+| AXI4-Lite clock | 14.55 ns at most, 14.54 ns in the SDC | met | closure-9 |
+| Port budgets | pnl_* 2.55 ns in, beam_* 2.9 ns out, s_axi_* 7.3 ns both ways | met; sign-off `sdc`, `clocks` and output checks pass; port skew 0.192 ns | closure-9 |
+| Electrical | Liberty and SDC slew, load and fanout limits; a buffer at every port | met at every corner and mode | closure-9 |
+| Throughput | one beam sample every 4 cycles | 4.00 cycles (`bench_beam_interval_cycles`) | closure-9 bench, `efeb189` |
+| Latency | at most 18 cycles plus 4 B_p | 14 cycles (`bench_latency_cycles`) | closure-9 bench, `efeb189` |
+| Starting utilization | 52% | 51.8% at the floorplan, 61.9% routed (cells and SRAMs) | closure-6, closure-9 |
+| Outline | 3:2, north edge long | die 2,115.36 x 1,409.94 um, frozen with the RTL | synth-6 |
+| Size | about 34,000 cells as placed | 56,355 placed standard cells (`LANES = 4`) | closure-9 |
+| Static IR drop | 3% per rail | 0.215% (2.58 mV) at 97.9 mW on the bench workload | closure-9 |
+| DRC, LVS, antennas, routing | clean | DRC 0, LVS clean (SRAMs as black boxes), no antenna or router violation | closure-9 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass; `lock` had no locked copy to compare with in the clone (the landing checks run it), `record` not applicable (the run recorded), `frozen`, `rebuilt`, `levels`, `faults` not applicable to this block | closure-9 |
+| Pins | 346 on the north edge in the hub's order | 346, order checked on the final layout | closure-9, own floorplan check |
+| SRAM clock lead | at least 1.0 ns before the address and write registers, slow corner | 1.368 ns (fast 0.651 ns) | closure-9, own clock check |
+| Clock trees | `axi_clk` balanced to `clk`, fanout 8 at most | mean arrivals 0.098 ns apart at slow, 0.094 ns at fast (bar 0.1 ns); largest fanout 8; no clock pin over its slew limit | closure-9, own clock check |
+| Skew and insertion delay | reported | `clk` 3.185 to 3.561 ns at slow (skew 0.376 ns), `axi_clk` 3.202 to 3.411 ns (0.210 ns); fast `clk` 1.422 to 1.609 ns (0.187 ns) | closure-9, own clock check |
+| Scan | six chains, every bit shifts through | 6 chains (345 on `axi_clk`, 5 x 1,313 on `clk`), all 6,910 scan cells in a chain, all bits out | closure-9, own scan check |
+| TopMetal2 | nothing drawn on it | no shape | closure-9, own check |
 
 The placed count is about 22,000 cells over the requirements' figure. Only
 four rotator lanes give the required throughput, so `LANES` stays 4; see the
@@ -74,27 +74,23 @@ Closed:
   crossings.
 - The whole flow to GDS: floorplan, scan, clock trees with the SRAM branch,
   global and detailed routing with no violation, antenna repair, fill, and a
-  scripted timing ECO on the routed layout.
-- One `make signoff` from a clean clone (run closure-6, 171 minutes) reached
-  a verdict on the routed full-size design in both modes at all corners, and
-  the project's own checks passed on the same layout: scan shift, four-state
-  reset run, clock trees, floorplan and pins, and TopMetal2. The own checks
-  did not run on the closure-8 layout.
-- Electrical limits, port buffers and hold are met (closure-8).
+  scripted timing ECO on the routed layout (`make eco-timing`, four rounds in
+  `make signoff`).
+- One `make signoff` from a clean clone (run closure-6, 171 minutes) reached a
+  verdict (FAIL) on the routed full-size design, with the own checks passing.
+- SIGNOFF PASS on the layout after the fourth ECO round (run closure-9), and
+  every own check passes on it: four-state reset run, scan shift through all
+  six chains, floorplan and pins, clock trees at both corners in both modes,
+  TopMetal2.
 
 Open:
-- Sign-off is not passed: setup misses by 0.105 ns on 6 CORDIC endpoints
-  (closure-8). Their gated clock arrives 0.41 ns before the register that
-  launches into them. A fourth ECO round that delays that clock gate
-  (`a2fb1f8`) was running at this commit; `make signoff` now chains four
-  rounds. Each round's estimate of the nets it reroutes has been up to
-  0.19 ns optimistic (run records).
-- The multi-round `make signoff` has not run as one command from a clean
-  checkout; after closure-6's `make signoff`, its rounds ran one by one with
-  the same targets in that clone.
+- The four-round `make signoff` has not run as one command from a clean
+  checkout: after closure-6's `make signoff`, rounds 2 to 4 and their sign-off
+  runs ran one by one with the same targets in that clone. Setup is met by
+  0.024 ns only, and each round's estimate of the nets it reroutes has been up
+  to 0.19 ns optimistic, so a rebuild may need a further round.
 - `signoff/pending` holds only the project's row on the locked cell-count
-  limit; the setup miss of closure-8 is not a pending row, so that run reads
-  FAIL rather than OPEN.
+  limit.
 - 192 of the 512 SRAM read registers were placed more than 100 um from their
   SRAM in the closure-4 layout; the placement is not fenced, and the count was
   not taken again on the new layout.
@@ -155,7 +151,6 @@ further ECO round adds about 25 minutes and a parasitics run of 3.
 | `runs/` | Run table and records |
 
 Figures in this file come from commit `efeb189` (RTL, synthesis and layout),
-with the ECO scripts of `fed6e33` (closure-6) and `1f7af91` (closure-8); the
-closure-4 and closure-5 figures in `runs/` are from `6d14265` and `db5fccb`.
-The landing checks (`bash .ci/run` on a clean clone) last ran in full on
-`f05ca4c`.
+with the ECO scripts of `a2fb1f8` (run closure-9); the earlier runs' figures in
+`runs/` name their commits. The landing checks (`bash .ci/run` on a clean
+clone) last ran in full on `6e4fc2a`.
