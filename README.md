@@ -153,4 +153,4 @@ further ECO round adds about 25 minutes and a parasitics run of 3.
 Figures in this file come from commit `efeb189` (RTL, synthesis and layout),
 with the ECO scripts of `a2fb1f8` (run closure-9); the earlier runs' figures in
 `runs/` name their commits. The landing checks (`bash .ci/run` on a clean
-clone) last ran in full on `6e4fc2a`.
+clone) last ran in full on `ff7a468` (17 minutes); later commits change the README only.
