@@ -610,19 +610,116 @@ the ECO, and provides the following instead:
 Sizes and budgets
 -----------------
 
-The figures below, like the synthesized area under Outline, the hold cell
-budget under Memories and the power under Power grid, are estimates of the
-plan. Each is replaced by the measured figure once the trial synthesis and the
-placement runs give it.
+The plan's first figures were estimates. Trial synthesis showed that only four
+rotator lanes (``LANES = 4``) give one beam sample every four cycles, and each
+lane is a pair of 16 x 12 multipliers with its accumulators, so the planned
+size is now that of the frozen netlist of RTL freeze:
 
-=======================================================  ======================
-Item                                                     Estimate
-=======================================================  ======================
-Flops                                                    About 5,000
-Multipliers                                              16, each 16 by 12 bits
-Standard-cell area, placed                               0.6 to 0.65 mm2
-Placed cells, with scan, clock tree, hold and tie cells  30,000 to 36,000
-=======================================================  ======================
+=======================================================  ===================  ======================
+Item                                                     Plan estimate        Frozen netlist
+=======================================================  ===================  ======================
+Flops                                                    About 5,000          6,914
+Multipliers                                              16, each 16 x 12     16, each two 16 x 6
+Standard cells, synthesized, without ABC's buffers       not estimated        42,792
+Standard-cell area, synthesized                          0.49 mm2             0.686 mm2
+Placed cells, with scan, clock tree, hold and tie cells  30,000 to 36,000     about 56,000
+=======================================================  ===================  ======================
+
+The synthesized figures are those of the flat synthesis that the flow runs
+(run synth-6). The placed count is that of the routed layouts (56,355 in run
+closure-9). The cells and area by unit below come from a hierarchical
+synthesis of the same RTL with the same settings (``make synth-units``, run
+synth-7), which cannot share logic across units and so gives 8% more cells
+than the flat one. ABC's buffers and the SRAM macros are left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Cells
+     - Flops
+     - Area (um2)
+   * - ``mps_rotator``
+     - 4
+     - 23,650
+     - 1,840
+     - 301,271
+   * - ``mps_correlator``
+     - 1
+     - 6,729
+     - 1,164
+     - 105,122
+   * - ``mps_pulse_buffer``
+     - 16
+     - 2,256
+     - 1,216
+     - 69,444
+   * - ``mps_phase_solver``
+     - 1
+     - 2,135
+     - 1,108
+     - 63,695
+   * - ``mps_beam_sum``
+     - 1
+     - 2,133
+     - 431
+     - 38,285
+   * - ``mps_regs``
+     - 1
+     - 2,119
+     - 345
+     - 33,808
+   * - ``mps_pulse_control``
+     - 1
+     - 1,788
+     - 303
+     - 27,863
+   * - ``mps_cordic``
+     - 1
+     - 2,486
+     - 110
+     - 25,692
+   * - ``mps_lane_select``
+     - 1
+     - 1,343
+     - 148
+     - 18,960
+   * - ``mps_marker_timing``
+     - 1
+     - 1,121
+     - 152
+     - 15,770
+   * - ``mps_ingress``
+     - 1
+     - 397
+     - 141
+     - 9,193
+   * - ``mps_clock_gate``
+     - 130
+     - 130
+     - 0
+     - 4,010
+   * - ``mps_reset_sync``
+     - 2
+     - 14
+     - 4
+     - 290
+   * - ``mps_sram_256x32``
+     - 16
+     - 32
+     - 0
+     - 232
+   * - ``mps``
+     - 1
+     - 2
+     - 0
+     - 15
+   * - All units
+     -
+     - 46,335
+     - 6,962
+     - 713,650
 
 Placed timing at the slow corner, with scan flops, clock gates, 5% derate and
 uncertainty, must be within about 5% of the period before routing starts.

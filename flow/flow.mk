@@ -31,6 +31,16 @@ synth:
 		openroad -no_init -exit $(MPS_ROOT)/flow/synth_report.tcl > $(call mps_reports,$(MPS_WORK))/synth_cells.txt
 	cat $(call mps_reports,$(MPS_WORK))/synth_cells.txt
 
+# cells and area by unit, from a hierarchical synthesis of its own (the flow synthesizes flat)
+MPS_UNITS_WORK ?= $(MPS_ROOT)/build/synth-units
+
+.PHONY: synth-units
+
+synth-units:
+	$(call mps_orfs,$(MPS_UNITS_WORK)) SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0 synth
+	python3 $(MPS_ROOT)/flow/synth_units.py $(call mps_reports,$(MPS_UNITS_WORK))/synth_stat.txt \
+		| tee $(call mps_reports,$(MPS_UNITS_WORK))/synth_units.rst
+
 floorplan: synth
 	$(call mps_plan,$(MPS_WORK))
 	$(call mps_orfs,$(MPS_WORK)) floorplan
