@@ -57,8 +57,8 @@ yet been made are marked as to come.
      - Ingress, pins, correlator and SRAM columns stay four lanes wide, and
        ``LANES`` sets only the rotators. At 2 and 3 the hub paces its data
        beats over a 16-cycle frame.
-     - The pin-file check of 346 pins in the customer's order (to come).
-       ``+test=workload`` at ``LANES = 4``.
+     - The floorplan check of 346 pins in the customer's order, in CI and on
+       the final layout (run closure-9). ``+test=workload`` at ``LANES = 4``.
    * - Software rewrites the 128-bit reference in four writes and a trigger
        falls between two of them. The pulse correlates against a mixed
        reference, and every channel gets a wrong phase.
@@ -77,7 +77,7 @@ yet been made are marked as to come.
        freely.
      - ``+test=core_reset``, ``+test=axi_reset`` and ``+test=both_resets``,
        asserting the resets during a status read and during a copy. Sign-off
-       timing of the reset paths (to come).
+       timing and crossings of the reset paths (run closure-9).
    * - At 52% utilization the core is about 1,920 um wide, but the planned
        SRAM field needed 2,027 um with four columns and channels of 80 and
        60 um.
@@ -86,17 +86,17 @@ yet been made are marked as to come.
        core edges, the channels are derived from the outline, addresses are
        made in the pin channels, and the floorplan script fails when the field
        does not fit.
-     - The floorplan run, with one run on too small an outline to show the
-       script's failure, and the global-route overflow per channel (to come)
+     - The floorplan runs, with one on too small an outline to show the
+       script's failure (floorplan checks record), and global routing with
+       no overflow (run closure-6)
    * - With the SRAM clock only 0.3 to 0.6 ns early, the slow-corner input
        hold of about 1 ns fails on all 640 address and data pins.
      - Serious
      - The SRAM clock branch splits near the root and arrives at least 1.0 ns
        before the address and write registers at the slow corner. Up to 700
        delay cells are budgeted for the rest.
-     - The clock-tree run, reporting how early the SRAM clock
-       arrives, and hold at both corners
-       after the tree (to come)
+     - The own clock check on the final layout (SRAM clock 1.368 ns early at
+       the slow corner) and sign-off hold at every corner (run closure-9)
    * - At ``LANES = 2`` the round wait is seven cycles, and the latency grows
        from 14 to 18 cycles, with no room left for a routing stage.
      - Minor
@@ -120,11 +120,12 @@ yet been made are marked as to come.
      - Minor
      - Every AXI output comes from an ``axi_clk`` register, and every AXI
        input lands in one first.
-     - ``+test=axi``. Sign-off timing of the ``s_axi_`` ports (to come).
+     - ``+test=axi``. Sign-off timing of the ``s_axi_`` ports (run
+       closure-9).
    * - A 3:2 core with margins of 17.5 um gives a die with a ratio of 1.484.
      - Minor
      - The die is 3:2, and the core is the die less its margins.
-     - The floorplan check in CI (to come)
+     - The floorplan check in CI (``outline.aspect``)
    * - A blanking gate put into the base design with its flag tied off is
        removed by synthesis, or serves no function if it is kept.
      - Minor
@@ -166,3 +167,81 @@ yet been made are marked as to come.
        ``W + O + 224`` rounds, which the 255-round buffer cannot hold for an
        early marker at the reset window of 32.
      - ``+test=phases``, against the model
+
+Review of the registered slot select and the two-step rotator products
+----------------------------------------------------------------------
+
+The pipeline change of RTL freeze (the one-hot ``accumulate_slot`` register
+that selects and gates the correlator accumulators and starts the beam sum,
+and each rotator product formed as two registered partial products) was
+reviewed by a reviewer who had no part in it and was given only the
+requirements, the specification and the change. The reviewer worked the cases
+below, each by simulation of the changed and the previous RTL side by side
+cycle for cycle, by a proof, or by an exhaustive run. The reviewer's benches,
+proof and sweeps were scratch work and are not in the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 33 24
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - The size table of the specification still gave 16 multipliers of
+       16 x 12 bits, where each product is now a signed 16 x 6 partial
+       product of the upper coefficient half and a 16 x 7 one of the lower
+       half with a zero top bit.
+     - Minor
+     - The table gives the two partial products, with the measured sizes of
+       the frozen netlist.
+     - None needed (document)
+   * - No failing case. ``accumulate_slot`` is a second copy of the phase,
+       kept equal to it only by the shared reset, so a wrong value would
+       persist until the next reset. No such state is reachable after a
+       reset.
+     - Note
+     - None, as no reachable state shows it and the RTL is frozen. Loading
+       the register from a decode of the phase would remove it.
+     - The reviewer's proof (k-induction) that ``accumulate_slot`` equals the
+       one-hot of phase - 2 in every cycle after a reset, with all inputs
+       free. It is not in the repository.
+
+Cases worked that showed no fault:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - How it was settled
+   * - Slot select at round, pulse and switch boundaries, misaligned
+       triggers, window close with missing panels
+     - All eleven bench runs with the previous RTL as a second instance on
+       the same pins, compared every cycle (correlator sums, accumulator
+       enables, lane results, beam accumulators, coefficients and outputs):
+       no difference. A trace of ``+test=workload`` shows the beam sum
+       starting in phase 1 of every round.
+   * - First and last burst samples
+     - Every panel with an accepted marker is accumulated exactly 64 times
+       over 63 rounds, a missing panel never, in every pulse of every run.
+   * - Core reset in mid-burst and mid-round, register-file reset alone
+     - A random stress bench of 16 seeds x 500,000 cycles with both designs
+       side by side: 5,132 core resets at every phase, 1,889 of them during
+       accumulation and 3,880 with partial products non-zero, 2,622
+       register-file resets, triggers 0 to 6 cycles after a reset. No
+       difference. The four-state reset check passes.
+   * - The two partial products at their extremes, latency and throughput
+     - Every 16-bit sample against every 12-bit coefficient on all four
+       products of a lane (537 million cycles) and the synthesized rotator
+       (32 million cycles) against the previous 27-bit products: no
+       difference. Only -32768 x -2048 wraps, as it did before, and the
+       interface clamps coefficients to ±2047. ``FIGURE beam_interval_cycles``
+       stays 4.00 and ``FIGURE latency_cycles`` 14.
+   * - Scan and clock gating of the new registers
+     - They are reset and clocked like their neighbours, no clock gate was
+       added, and no constraint or script names a removed signal.
+
+The review did not cover static timing, area, the scan shift simulation or
+the gate-level bench of the change. Those are covered by the sign-off and own
+checks of runs closure-6 to closure-9.

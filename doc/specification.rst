@@ -619,7 +619,7 @@ size is now that of the frozen netlist of RTL freeze:
 Item                                                     Plan estimate        Frozen netlist
 =======================================================  ===================  ======================
 Flops                                                    About 5,000          6,914
-Multipliers                                              16, each 16 x 12     16, each two 16 x 6
+Multipliers                                              16, each 16 x 12     32 partial products
 Standard cells, synthesized, without ABC's buffers       not estimated        42,792
 Standard-cell area, synthesized                          0.49 mm2             0.686 mm2
 Placed cells, with scan, clock tree, hold and tie cells  30,000 to 36,000     about 56,000
@@ -630,7 +630,9 @@ The synthesized figures are those of the flat synthesis that the flow runs
 closure-9). The cells and area by unit below come from a hierarchical
 synthesis of the same RTL with the same settings (``make synth-units``, run
 synth-7), which cannot share logic across units and so gives 8% more cells
-than the flat one. ABC's buffers and the SRAM macros are left out.
+than the flat one. ABC's buffers and the SRAM macros are left out. Each
+rotator product is formed from a signed 16 x 6 partial product of the upper
+coefficient half and a 16 x 7 one of the lower half, whose top bit is zero.
 
 .. list-table::
    :header-rows: 1
