@@ -40,7 +40,7 @@ and 5% OCV in both modes at the slow, typical and fast corners, reads
 | Latency | at most 18 cycles plus 4 B_p | 14 cycles (`bench_latency_cycles`) | closure-9 bench, `efeb189` |
 | Starting utilization | 52% | 51.8% at the floorplan, 61.9% routed (cells and SRAMs) | closure-6, closure-9 |
 | Outline | 3:2, north edge long | die 2,115.36 x 1,409.94 um, frozen with the RTL | synth-6 |
-| Size | about 34,000 cells as placed | 56,355 placed standard cells (`LANES = 4`) | closure-9 |
+| Size | about 34,000 cells as placed, the requirements' estimate before trial synthesis; planned size now that of the frozen netlist, 42,792 cells synthesized (`LANES = 4`, the only lane count that gives the throughput) and about 56,000 placed | 56,355 placed standard cells | closure-9; synth-6 |
 | Static IR drop | 3% per rail | 0.215% (2.58 mV) at 97.9 mW on the bench workload | closure-9 |
 | DRC, LVS, antennas, routing | clean | DRC 0, LVS clean (SRAMs as black boxes), no antenna or router violation | closure-9 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass; `lock` had no locked copy to compare with in the clone (the landing checks run it), `record` not applicable (the run recorded), `frozen`, `rebuilt`, `levels`, `faults` not applicable to this block | closure-9 |
@@ -122,7 +122,7 @@ are read from the PDK at run time.
 | `make place` | Synthesis, floorplan, power grid and placement in `build/flow/` |
 | `make cts`, `grt`, `route`, `final` | Clock trees, global routing, detailed routing, fill and GDS of the flow variant `base` |
 | `make eco-timing` | One timing ECO round on a routed layout with sign-off's parasitics (`MPS_ECO_SOURCE`, `MPS_ECO_VARIANT`, `MPS_ECO_SIGNOFF`) |
-| `make signoff` | The whole level from the sources: layout, three timing ECO rounds (variants `closure`, `closure2`, `closure3`), `signoff run signoff/mps.toml` on `closure3` and the own checks; fails if any of them fails |
+| `make signoff` | The whole level from the sources: layout, four timing ECO rounds (variants `closure` to `closure4`, each with the parasitics that sign-off extracted from the one before), `signoff run signoff/mps.toml` on `closure4` and the own checks; fails if any of them fails |
 | `make own-checks` | The own checks on the final layout: reset X, scan shift, floorplan and pins, clock trees at each corner and mode, TopMetal2 |
 | `make views` | Hand-off views of the final layout in `build/views/` |
 | `make check-reset-x` | Four-state Icarus run of the RTL through both resets |
