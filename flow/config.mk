@@ -48,6 +48,8 @@ export MIN_ROUTING_LAYER = Metal1
 export MAX_ROUTING_LAYER = Metal5
 
 # placement
+export PRE_GLOBAL_PLACE_TCL = $(MPS_ROOT)/flow/sram_registers.tcl
+export MPS_SRAM_HALO = 10
 # The chains are stitched after global placement, so the timing-driven placer runs before any
 # scan net exists. A density of 0.68 keeps the logic together, where 0.55 spread it over the
 # whole field and left the placed slack at -0.5 ns.
@@ -73,6 +75,7 @@ export HOLD_SLACK_MARGIN = 0.05
 # the tree's, and the incremental route after it then stopped on congestion (GRT-0116) over the
 # SRAMs, where no vertical track is free.
 export PRE_GLOBAL_ROUTE_TCL = $(MPS_ROOT)/flow/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(MPS_ROOT)/flow/grt_report.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # finishing

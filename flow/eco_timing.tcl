@@ -316,14 +316,20 @@ puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells adde
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(MPS_REPORTS)/eco_congestion.rpt
 report_slack repair
 
-detailed_route -output_drc $::env(MPS_REPORTS)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
-
-# rerouted nets can break the antenna rule again
-set rounds 0
-while {[check_antennas] && $rounds < 4} {
-  repair_antennas
+# a round that changed nothing keeps its routing, since the detailed router alone takes about ten
+# minutes at this size
+if {[dict size $changed]} {
   detailed_route -output_drc $::env(MPS_REPORTS)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
-  incr rounds
+
+  # rerouted nets can break the antenna rule again
+  set rounds 0
+  while {[check_antennas] && $rounds < 4} {
+    repair_antennas
+    detailed_route -output_drc $::env(MPS_REPORTS)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+    incr rounds
+  }
+} else {
+  puts "eco: nothing changed, the routing stands"
 }
 check_antennas -report_file $::env(MPS_REPORTS)/eco_antennas.log
 

@@ -20,6 +20,7 @@ ROUTING_LAYERS = ("Metal1", "Metal5")
 SUPPLY_PIN_LAYER = "TopMetal1"
 FORBIDDEN_LAYERS = ("TopMetal2", "TopVia2")
 UTILIZATION_TOLERANCE = 0.01
+SRAM_REGISTER_DISTANCE = 50.0
 TOLERANCE = 0.001
 
 results = []
@@ -235,6 +236,72 @@ def is_legal_design(block):
     return True
 
 
+def pin_center(term, dbu):
+    box = term.getBBox()
+    return ((box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu)
+
+
+def sram_registers(block, dbu):
+    # distance from each SRAM data, address and control pin to its register, through repeaters;
+    # a register that synthesis merged across macros is judged at its nearest macro
+    if not is_legal_design(block):
+        check("sram.registers", True, "not judged before detailed placement")
+        return
+    nearest = {}
+    kinds = {}
+    for inst in block.getInsts():
+        if not inst.getMaster().isBlock():
+            continue
+        for iterm in inst.getITerms():
+            name = iterm.getMTerm().getName()
+            net = iterm.getNet()
+            if net is None or iterm.getSigType() != "SIGNAL":
+                continue
+            kind = "read" if name.startswith("A_DOUT") else "write" if name.startswith("A_DIN") else \
+                "address" if name.startswith("A_ADDR") else "control" if name in ("A_MEN", "A_WEN", "A_REN") else None
+            if kind is None:
+                continue
+            if kind == "read":
+                ends = [term for term in loads(net) if isinstance(term, odb.dbITerm) and is_flop(term.getInst().getMaster())]
+            else:
+                ends = []
+                current = net
+                for _ in range(20):
+                    source = driver(current)
+                    if source is None or isinstance(source, odb.dbBTerm):
+                        break
+                    if is_flop(source.getInst().getMaster()):
+                        ends = [source]
+                        break
+                    if not is_repeater(source.getInst()):
+                        break
+                    current = next(term for term in source.getInst().getITerms() if term.isInputSignal()).getNet()
+            px, py = pin_center(iterm, dbu)
+            for end in ends:
+                fx, fy = pin_center(end, dbu)
+                register = end.getInst().getName()
+                distance = abs(fx - px) + abs(fy - py)
+                if distance < nearest.get(register, (float("inf"), ""))[0]:
+                    nearest[register] = (distance, f"{inst.getName()}/{name}")
+                kinds[register] = kind
+    if not nearest:
+        check("sram.registers", False, "no register found on any SRAM pin")
+        return
+    summary = []
+    far = []
+    for kind in ("read", "write", "address", "control"):
+        values = sorted(nearest[register][0] for register in nearest if kinds[register] == kind)
+        if not values:
+            far.append(f"no {kind} register found")
+            continue
+        summary.append(f"{kind} {len(values)} at most {values[-1]:.1f} um")
+        far += [f"{register} {nearest[register][0]:.1f} um from {nearest[register][1]}"
+                for register in sorted(nearest) if kinds[register] == kind and nearest[register][0] > SRAM_REGISTER_DISTANCE]
+    count = sum(1 for entry in far if " um from " in entry)
+    check("sram.registers", not far,
+          (f"{count} registers over {SRAM_REGISTER_DISTANCE:.0f} um: " + "; ".join(far[:4]) + "; " if far else "") + ", ".join(summary))
+
+
 def check_keepouts(block, plan, boxes, dbu):
     halo = plan["halo"]
     missing = []
@@ -442,6 +509,7 @@ def main():
     check_pins(block, plan, args.pins, die, dbu)
     check_supply(block, tech)
     check_scan(block, int(values.get("MPS_SCAN_CHAINS", "6")))
+    sram_registers(block, dbu)
 
     failed = [name for name, passed in results if not passed]
     print(f"{len(results) - len(failed)} passed, {len(failed)} failed")
