@@ -155,7 +155,8 @@ sets the panel delay ``d_p = r``.
 The marker window closes at round ``MARKER_WINDOW``. A panel with no accepted
 marker by then is missing for this pulse: its bit in ``STATUS.missing`` is set
 at window close and cleared by the next trigger, and it keeps its previous
-``d_p`` (0 after a core reset).
+``d_p`` (0 after a core reset). In the ECO revision the pulse of a missing
+panel is also blanked in the beam, as given under Panel drop-out blanking.
 
 Pulse timing
 ------------
@@ -183,10 +184,13 @@ Configuration and apply). Within each pulse, with ``W = MARKER_WINDOW``,
      - Channel ``c``'s new pending coefficients are in place
    * - ``S_p = max(0, BASE + OFFSET_p)``
      - Switch of panel ``p``
+   * - ``S_p + 1``, slot 0
+     - ECO revision: panel ``p``'s blanking flag is loaded
 
 Each event happens only if its round is reached before the next accepted
 trigger. A pulse therefore needs at least ``max(S_p, R_s + 80) + 1`` rounds for
-every event to take place.
+every event to take place. The flag load is the exception: it follows every
+switch, also when the next trigger falls on its beat.
 
 Correlation
 ~~~~~~~~~~~
@@ -287,6 +291,57 @@ first switch after a core reset, and then every fourth cycle.
 The latency from a panel pin to beam out is ``14 - slot`` cycles plus
 ``4 * B_p``, at most 14 cycles plus ``4 * B_p``.
 
+Panel drop-out blanking
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In the ECO revision each panel ``p`` has a blanking flag. While it is set,
+both channels of the panel contribute zero (``v_c = 0`` for ``c = 2p`` and
+``c = 2p + 1``) to the beam. Every switch of the panel loads the flag, and the
+loaded value applies to the beam samples of the global rounds from the round
+of that switch up to the round before the panel's next switch. These are the
+samples that the switch selects, from the pulse's marker sample on (for a
+missing panel, the sample at the kept ``d_p``). A pulse too short to reach
+``S_p`` loads nothing, and the flag of the switch before it stays in force.
+
+With ``W`` and ``S_p`` of the switch's own pulse, the flag is loaded as:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Switch round
+     - Marker of panel ``p`` in this pulse
+     - Flag
+   * - ``S_p >= W``
+     - None accepted (the panel is missing)
+     - Set
+   * - ``S_p >= W``
+     - Accepted
+     - Clear
+   * - ``S_p < W``
+     - Either
+     - Clear
+
+The flag is taken from the missing state in round ``S_p + 1`` of the pulse,
+slot 0 (one round after the switch), and that state is set at window close and
+cleared only by the trigger that follows this beat at the earliest. A flag
+therefore never takes the state of another pulse, also when the window closes
+in the switch round (``S_p = W``, set if missing) or the next trigger falls on
+the beat of the load. A switch before window close, which only incoherent
+settings give, loads a clear flag, and its pulse is not blanked even if the
+panel turns out missing. With ``W = 0`` no marker is accepted, so every switch
+sets the flag. Coherent settings (``S_p >= R_s + 10p + 10``) always switch after
+window close, so exactly the pulses of a missing panel are blanked, each from
+its first sample to its last.
+
+The flags are cleared by a core reset and are not reached by a register file
+reset. Because a panel contributes zero until its first switch after a core
+reset anyway, the clear is not visible at the ports. Blanking changes neither
+the beam timing, ``beam_valid``, the latency nor the throughput. A sample of a
+blanked channel is still counted in ``EVENT_COUNT.missing`` when its valid bit
+is low, and correlation, solver, ``DELAY`` and ``COEF`` are as in the base
+revision. The flags are not visible in any register, and ``STATUS.missing``
+keeps its base behaviour.
+
 Configuration and apply
 -----------------------
 
@@ -348,8 +403,8 @@ Resets
    * - ``rst_n`` alone
      - 4 ``clk`` cycles
      - The core stops: pulse state, pipelines, buffers' pointers, delays,
-       coefficients, counters and the core's copy of the configuration return
-       to their defaults. ``beam_valid`` stays low and the ingress is ignored
+       coefficients, counters, the core's copy of the configuration and, in the
+       ECO revision, the blanking flags return to their defaults. ``beam_valid`` stays low and the ingress is ignored
        until the first trigger after the reset ends. The register file keeps
        its contents and answers. Core status reads give the reset values.
    * - ``axi_aresetn`` alone

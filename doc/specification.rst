@@ -598,14 +598,114 @@ the ECO, and provides the following instead:
   can blank it.
 * Marker timing holds each panel's missing state from window close to the next
   trigger.
-* Each panel's switch strobe reaches its pin channel. A flag flop loaded on
-  that strobe blanks exactly the pulse whose marker was missing, because every
-  coherent setting puts the switch after window close.
+* Each panel's switch strobe reaches its pin channel, and every coherent
+  setting puts the switch after window close, so the state that a flag takes
+  near the switch is that of the switch's own pulse.
 * The two SRAMs of a panel sit in adjacent columns of one band, so its flag
   sits in that band's pin channel between them.
 * The pin channels keep free sites, and a scan chain passes through each.
 * The clock leaves in the pin channels carry at most six sinks, so a new flop
   can join the lane select's leaf within the fanout limit of 8.
+
+ECO revision: panel drop-out blanking
+-------------------------------------
+
+In the ECO revision a panel whose marker has not arrived by window close
+contributes zero on both of its channels to every beam sample of that pulse.
+The behaviour at the ports is given under Panel drop-out blanking in the
+interface specification. The revision is a patch on the frozen RTL. It adds one
+blanking flag per panel and one gate on each channel's read select, both in the
+lane select, and it adds no port, register, clock gate or pipeline stage, so
+the latency and the beam rate are those of the base design.
+
+Mask timing
+~~~~~~~~~~~
+
+The switch strobe of panel ``p`` is high in internal round ``S_p``, phase 0,
+and the buffer delay that it loads is first used by the read of round ``S_p``.
+That read returns the marker sample of the new pulse (for a missing panel, the
+sample at the kept ``d_p``). The read of round ``S_p - 1`` returns the last
+sample of the previous pulse. Each read reaches the mask of the lane select in
+phase ``s`` of the following round, where ``s = p / 2`` is the panel's slot.
+Counted in cycles from the switch strobe (cycle 0):
+
+.. table:: Samples at the mask after a switch
+
+   ====  ======  ================  ==============  ==============  ==========
+   Slot  Panels  Last sample of    Marker sample   Flag load edge  New flag
+                 previous pulse    of new pulse    ends cycle      used from
+   ====  ======  ================  ==============  ==============  ==========
+   0     0, 1    0                 4               4               4
+   1     2, 3    1                 5               4               5
+   2     4, 5    2                 6               4               5
+   3     6, 7    3                 7               4               5
+   ====  ======  ================  ==============  ==============  ==========
+
+A flag that changes at the edge that ends cycle ``e`` is used from cycle
+``e + 1``, so it covers exactly the new pulse when ``e`` lies in ``s`` to
+``s + 3``. The switch strobe (``e = 0``) meets this for slot 0 only. Loaded on
+the switch strobe, the flag of a panel in slot 1 to 3 would blank the last
+sample of the pulse before the missing one and pass the last sample of the
+missing one. A copy of the switch strobe delayed by the slot would take twelve
+more flops.
+
+Every flag is therefore loaded at the edge that ends internal round
+``S_p + 1``, phase 0, by the strobe that loads the panel's active coefficients
+from the pending bank (the bank load of the panel's H channel, in rotator lane
+0 or 2). Slot 0 is masked in that very cycle, so the read select gates of
+panels 0 and 1 take the value being loaded, in the same way as the slot 0
+coefficients bypass their bank. The flag and the coefficients of a pulse thus
+take effect together at its marker sample.
+
+Flag state
+~~~~~~~~~~
+
+The flag takes the panel's missing bit of marker timing (``STATUS.missing``) as
+it stands in internal round ``S_p + 1``, phase 0. Marker timing sets that bit at
+the edge that ends window close, in round ``W``, phase 0 (in the trigger cycle
+when ``W`` is 0), and clears it at the edge that ends the next trigger's cycle.
+The load cycle always follows the trigger of the switch's own pulse and never
+follows the next one, because it is at the latest the next trigger's own cycle.
+A switch in round ``W`` or later therefore loads the missing state of its own
+pulse, and a switch before round ``W`` loads a clear flag. Every coherent
+setting has ``S_p >= W + O + 74 + 10p``, so the pulse whose marker was missing
+is blanked from its marker sample to its last sample and nothing of the pulses
+on either side is.
+
+A core reset clears the flags together with the rest of the lane select. A
+register file reset does not reach them.
+
+Implementation
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Design
+   * - Blanking flags
+     - Eight flops on the core reset, ``blank[p]`` in ``mps_lane_select``,
+       loaded from ``missing[p]`` when ``coefficient_load[p]`` is high
+   * - Read select gates
+     - One per channel, ``channel_select & ~blank``, on the net into the
+       AND-OR. Channels 0 to 3 use the flop's next value.
+   * - New internal nets
+     - ``missing[7:0]`` from marker timing and ``coefficient_load[7:0]`` from
+       the bank loads of rotator lanes 0 and 2
+   * - Unchanged
+     - The ``select`` outputs to the rotators, the read registers, every clock
+       gate, the register file and the ports
+
+The ``select`` outputs stay ungated because a zero sample already gives zero
+products in the rotator. The flags are placed in the pin channel of the band
+that holds the panel's two SRAMs, and like every register they are scan flops
+that join that channel's chain.
+
+The bypass of panels 0 and 1 is a new path from the bank load strobe of
+rotator lanes 0 and 2, through one multiplexer and the read select gate, to
+the lane select register. It crosses from the logic field into the pin channels
+and must be timed with the patch.
 
 Sizes and budgets
 -----------------
