@@ -296,12 +296,14 @@ Panel drop-out blanking
 
 In the ECO revision each panel ``p`` has a blanking flag. While it is set,
 both channels of the panel contribute zero (``v_c = 0`` for ``c = 2p`` and
-``c = 2p + 1``) to the beam. Every switch of the panel loads the flag, and the
-loaded value applies to the beam samples of the global rounds from the round
-of that switch up to the round before the panel's next switch. These are the
-samples that the switch selects, from the pulse's marker sample on (for a
-missing panel, the sample at the kept ``d_p``). A pulse too short to reach
-``S_p`` loads nothing, and the flag of the switch before it stays in force.
+``c = 2p + 1``) to the beam. Every switch of the panel loads the flag. For a
+switch in pulse round ``S_p`` of a pulse whose trigger is in global round
+``g_T``, the loaded value applies to the beam samples of global rounds
+``g_T + S_p`` up to the round before the panel's next switch, and to every
+later round if there is none. These are the samples that the switch selects,
+from the pulse's marker sample on (for a missing panel, the sample at the kept
+``d_p``). A pulse too short to reach ``S_p`` loads nothing, and the flag of the
+switch before it stays in force.
 
 With ``W`` and ``S_p`` of the switch's own pulse, the flag is loaded as:
 
@@ -321,11 +323,11 @@ With ``W`` and ``S_p`` of the switch's own pulse, the flag is loaded as:
      - Either
      - Clear
 
-The flag is taken from the missing state in round ``S_p + 1`` of the pulse,
-slot 0 (one round after the switch), and that state is set at window close and
-cleared only by the trigger that follows this beat at the earliest. A flag
-therefore never takes the state of another pulse, also when the window closes
-in the switch round (``S_p = W``, set if missing) or the next trigger falls on
+The flag takes the missing state as it stands on the slot 0 beat of pulse
+round ``S_p + 1``, one round after the switch. That state is set at window
+close and is cleared only after the beat of the next trigger, so a flag never
+takes the state of another pulse. This holds when the window closes in the
+switch round (``S_p = W``, set if missing) and when the next trigger falls on
 the beat of the load. A switch before window close, which only incoherent
 settings give, loads a clear flag, and its pulse is not blanked even if the
 panel turns out missing. With ``W = 0`` no marker is accepted, so every switch

@@ -590,12 +590,13 @@ inserting or resizing it and leaves the instantiated gates in place.
 ECO provisions
 --------------
 
-The drop-out blanking of the ECO revision adds eight flag flops and about 140
+The drop-out blanking of the ECO revision adds eight flag flops and a few
 gates beside the lane select. The base design carries no cell that serves only
 the ECO, and provides the following instead:
 
 * Each channel's read select is its own net into the lane select, so one gate
-  can blank it.
+  can blank it. Synthesis merges the two read selects of a panel, which are
+  equal, so the netlist has one select register and net per panel.
 * Marker timing holds each panel's missing state from window close to the next
   trigger.
 * Each panel's switch strobe reaches its pin channel, and every coherent
@@ -701,6 +702,22 @@ The ``select`` outputs stay ungated because a zero sample already gives zero
 products in the rotator. The flags are placed in the pin channel of the band
 that holds the panel's two SRAMs, and like every register they are scan flops
 that join that channel's chain.
+
+In the base netlist the two equal read selects of a panel are one register,
+whose net drives both the AND-OR of the panel's two channels and the
+coefficient select of their rotator lanes. The netlist patch therefore needs
+one gate per panel. It drives the AND-OR loads of that net, and the rotator
+loads stay on the register.
+
+.. table:: Cells of the netlist patch
+
+   =====================  =====  ==========================================
+   Cell                   Count  Use
+   =====================  =====  ==========================================
+   ``sg13g2_dfrbpq_1``    8      Blanking flags
+   ``sg13g2_mux2_1``      8      Hold or load of each flag
+   ``sg13g2_nor2b_1``     8      Read select gate of each panel
+   =====================  =====  ==========================================
 
 The bypass of panels 0 and 1 is a new path from the bank load strobe of
 rotator lanes 0 and 2, through one multiplexer and the read select gate, to
