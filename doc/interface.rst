@@ -324,7 +324,7 @@ With ``W`` and ``S_p`` of the switch's own pulse, the flag is loaded as:
      - Clear
 
 The flag takes the missing state as it stands on the slot 0 beat of pulse
-round ``S_p + 1``, one round after the switch. That state is set at window
+round ``S_p + 1``, one round after the switch. That state is taken at window
 close and is cleared only after the beat of the next trigger, so a flag never
 takes the state of another pulse. This holds when the window closes in the
 switch round (``S_p = W``, set if missing) and when the next trigger falls on

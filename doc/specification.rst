@@ -616,8 +616,8 @@ contributes zero on both of its channels to every beam sample of that pulse.
 The behaviour at the ports is given under Panel drop-out blanking in the
 interface specification. The revision is a patch on the frozen RTL. It adds one
 blanking flag per panel and one gate on each channel's read select, both in the
-lane select, and it adds no port, register, clock gate or pipeline stage, so
-the latency and the beam rate are those of the base design.
+lane select. It adds no port of the block, no AXI register, clock gate or
+pipeline stage, so the latency and the beam rate are those of the base design.
 
 Mask timing
 ~~~~~~~~~~~
@@ -662,9 +662,10 @@ Flag state
 ~~~~~~~~~~
 
 The flag takes the panel's missing bit of marker timing (``STATUS.missing``) as
-it stands in internal round ``S_p + 1``, phase 0. Marker timing sets that bit at
-the edge that ends window close, in round ``W``, phase 0 (in the trigger cycle
-when ``W`` is 0), and clears it at the edge that ends the next trigger's cycle.
+it stands in internal round ``S_p + 1``, phase 0. Marker timing loads that bit
+with the pulse's missing state at the edge that ends window close, in round
+``W``, phase 0 (the trigger cycle when ``W`` is 0), and clears it at the edge
+that ends the next trigger's cycle.
 The load cycle always follows the trigger of the switch's own pulse and never
 follows the next one, because it is at the latest the next trigger's own cycle.
 A switch in round ``W`` or later therefore loads the missing state of its own
@@ -718,6 +719,12 @@ loads stay on the register.
    ``sg13g2_mux2_1``      8      Hold or load of each flag
    ``sg13g2_nor2b_1``     8      Read select gate of each panel
    =====================  =====  ==========================================
+
+The netlist patch leaves the AND-OR of the base design as it is. A
+resynthesis of the patched RTL does not, because ABC folds each gate into the
+AND-OR of every data bit. In a plain yosys mapping to the typical library the
+lane select then grows from 555 to 835 cells, where the same mapping with the
+gated selects kept as nets adds 26.
 
 The bypass of panels 0 and 1 is a new path from the bank load strobe of
 rotator lanes 0 and 2, through one multiplexer and the read select gate, to
