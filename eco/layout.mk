@@ -1,12 +1,42 @@
-# ECO revision on the routed base: synthesis of the patched sources as a flow variant of its own,
-# whose 1_2_yosys.v is the revision's synthesized netlist
+# ECO revision on the routed base: synthesis of the patched sources, then the netlist patch on the
+# base's final database as a flow variant of its own, its final report and GDS, and the new paths'
+# slack
 
 ECO_VARIANT ?= blanking
+ECO_SOURCE_DB ?= $(MPS_WORK)/results/ihp-sg13g2/mps/closure4/6_final.odb
 ECO_THREADS ?= 4
+ECO_RESULTS = $(MPS_WORK)/results/ihp-sg13g2/mps/$(ECO_VARIANT)
+ECO_REPORTS = $(MPS_WORK)/reports/ihp-sg13g2/mps/$(ECO_VARIANT)
+ECO_LOGS = $(MPS_WORK)/logs/ihp-sg13g2/mps/$(ECO_VARIANT)
+ECO_NETLIST = $(ECO_RESULTS)/1_2_yosys.v
 
-.PHONY: eco-synth
+.PHONY: eco-synth eco-blanking eco-blanking-route eco-blanking-timing
 
 eco-synth: MPS_FILE_LIST = $(CURDIR)/$(ECO_SOURCE)/files.f
 eco-synth: MPS_CORES = $(ECO_THREADS)
 eco-synth: eco-source
 	$(call mps_orfs,$(MPS_WORK)) FLOW_VARIANT=$(ECO_VARIANT) synth
+
+$(ECO_NETLIST):
+	$(MAKE) eco-synth
+
+eco-blanking:
+	$(MAKE) eco-blanking-route
+	$(MAKE) eco-blanking-timing
+
+eco-blanking-route: MPS_CORES = $(ECO_THREADS)
+eco-blanking-route: $(ECO_NETLIST)
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
+	MPS_DB_IN=$(ECO_SOURCE_DB) MPS_DB_OUT=$(ECO_RESULTS)/6_1_fill.odb MPS_ECO_NETLIST=$(ECO_NETLIST) \
+		MPS_SDC_FILE=$(MPS_ROOT)/constraints/mps_func.sdc MPS_THREADS=$(ECO_THREADS) MPS_REPORTS=$(ECO_REPORTS) \
+		openroad -no_init -threads $(ECO_THREADS) -exit $(MPS_ROOT)/flow/eco_blanking.tcl \
+		2>&1 | tee $(ECO_LOGS)/6_0_eco_blanking.log; exit $${PIPESTATUS[0]}
+	$(call mps_orfs,$(MPS_WORK)) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+
+# the stock final report extracts one set of parasitics, which serves both corners here
+eco-blanking-timing:
+	MPS_DB=$(ECO_RESULTS)/6_final.odb MPS_SPEF_SLOW=$(ECO_RESULTS)/6_final.spef MPS_SPEF_FAST=$(ECO_RESULTS)/6_final.spef \
+		MPS_SDC_FILE=$(MPS_ROOT)/constraints/mps_func.sdc MPS_ECO_CELLS=$(ECO_REPORTS)/eco_cells.txt \
+		openroad -no_init -threads $(ECO_THREADS) -exit $(MPS_ROOT)/flow/eco_report.tcl \
+		> $(ECO_REPORTS)/timing_eco.txt 2>&1; status=$$?; \
+		grep -E '^(slow|fast|new|report:|Error)' $(ECO_REPORTS)/timing_eco.txt; exit $$status
