@@ -1,16 +1,17 @@
 # ECO revision on the routed base: synthesis of the patched sources, then the netlist patch on the
-# base's final database as a flow variant of its own, its final report and GDS, and the new paths'
-# slack
+# base's final database as a flow variant of its own, its final report and GDS, and the checks of
+# the changed cells and of the new paths' slack
 
 ECO_VARIANT ?= blanking
 ECO_SOURCE_DB ?= $(MPS_WORK)/results/ihp-sg13g2/mps/closure4/6_final.odb
 ECO_THREADS ?= 4
+ECO_CELL_LIMIT ?= 300
 ECO_RESULTS = $(MPS_WORK)/results/ihp-sg13g2/mps/$(ECO_VARIANT)
 ECO_REPORTS = $(MPS_WORK)/reports/ihp-sg13g2/mps/$(ECO_VARIANT)
 ECO_LOGS = $(MPS_WORK)/logs/ihp-sg13g2/mps/$(ECO_VARIANT)
 ECO_NETLIST = $(ECO_RESULTS)/1_2_yosys.v
 
-.PHONY: eco-synth eco-blanking eco-blanking-route eco-blanking-timing
+.PHONY: eco-synth eco-blanking eco-blanking-route eco-check-cells eco-blanking-timing
 
 eco-synth: MPS_FILE_LIST = $(CURDIR)/$(ECO_SOURCE)/files.f
 eco-synth: MPS_CORES = $(ECO_THREADS)
@@ -22,6 +23,7 @@ $(ECO_NETLIST):
 
 eco-blanking:
 	$(MAKE) eco-blanking-route
+	$(MAKE) eco-check-cells
 	$(MAKE) eco-blanking-timing
 
 eco-blanking-route: MPS_CORES = $(ECO_THREADS)
@@ -32,6 +34,11 @@ eco-blanking-route: $(ECO_NETLIST)
 		openroad -no_init -threads $(ECO_THREADS) -exit $(MPS_ROOT)/flow/eco_blanking.tcl \
 		2>&1 | tee $(ECO_LOGS)/6_0_eco_blanking.log; exit $${PIPESTATUS[0]}
 	$(call mps_orfs,$(MPS_WORK)) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+
+eco-check-cells:
+	openroad -python -exit $(MPS_ROOT)/scripts/check_eco_cells.py --base $(ECO_SOURCE_DB) --eco $(ECO_RESULTS)/6_final.odb \
+		--limit $(ECO_CELL_LIMIT) --list $(ECO_REPORTS)/eco_cells_changed.txt \
+		2>&1 | tee $(ECO_REPORTS)/check_eco_cells.txt; exit $${PIPESTATUS[0]}
 
 # the stock final report extracts one set of parasitics, which serves both corners here
 eco-blanking-timing:
