@@ -9,6 +9,7 @@ all: place
 include tb/bench.mk
 include flow/flow.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 # landing checks: sources and bench, the flow through global placement, and constraints on that database
 test: check-function ci-flow check-early
