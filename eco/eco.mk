@@ -12,7 +12,7 @@ ECO_SYNTH = $(foreach lib,$(ECO_LIBERTY),read_liberty -lib $(lib);) \
             read_slang -D SYNTHESIS --compat=vcs --ignore-assertions --top mps -f rtl/files.f; \
             synth -top mps -flatten
 
-.PHONY: eco-source eco-lint eco-bench eco-cells
+.PHONY: eco-source eco-lint eco-cells
 
 # the flow resolves a relative entry of its file list against the repository root, where it
 # would find the base RTL, so the copy gets a list of its own with absolute paths
@@ -20,7 +20,7 @@ ECO_SYNTH = $(foreach lib,$(ECO_LIBERTY),read_liberty -lib $(lib);) \
 eco-source:
 	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)
-	cp -rp rtl tb model tests $(ECO_SOURCE)/
+	cp -rp rtl tb model tests design.json doc signoff flow constraints $(ECO_SOURCE)/
 	for patch in $(ECO_PATCHES); do \
 	  echo "apply $$patch"; \
 	  patch -p1 -s --batch -d $(ECO_SOURCE) < $$patch || exit 1; \
@@ -38,11 +38,6 @@ eco-lint: eco-source
 	@cat $(ECO_DIR)/lint_new.txt
 	test ! -s $(ECO_DIR)/lint_new.txt
 
-# vectors are written again from the copy's model, so that a patch of the model takes effect
-eco-bench: eco-source
-	cd $(ECO_SOURCE) && python3 model/scenarios.py
-	$(MAKE) -C $(ECO_SOURCE) -f tb/bench.mk bench BENCH_DIR=$(CURDIR)/$(ECO_DIR)/bench
-
 eco-cells: eco-source
 	yosys -q -l $(ECO_DIR)/cells_base.log -p "$(ECO_SYNTH); tee -o $(CURDIR)/$(ECO_DIR)/cells_base.txt stat"
 	cd $(ECO_SOURCE) && yosys -q -l ../cells_eco.log -p "$(ECO_SYNTH); tee -o $(CURDIR)/$(ECO_DIR)/cells_eco.txt stat"
@@ -50,3 +45,5 @@ eco-cells: eco-source
 	  echo "$$design: $$(awk '$$2 == "cells" {print $$1}' $(ECO_DIR)/cells_$$design.txt) cells," \
 	    "$$(awk '$$2 ~ /DFF/ {total += $$1} END {print total}' $(ECO_DIR)/cells_$$design.txt) flops"; \
 	done
+
+include eco/bench.mk
