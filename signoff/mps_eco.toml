@@ -1,4 +1,5 @@
 include = "signoff/mps.limits.toml"
+# run with the patched copy of the sources as the root, whose design.json adds the blanking run
 design = "design.json"
 related_clocks = [["clk", "axi_clk"]]
 
