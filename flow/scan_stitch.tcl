@@ -1,10 +1,3 @@
-# the sram registers, held through global placement, may move again in legalization
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst getPlacementStatus] eq "FIRM" && [string match gen_buffer* [$inst getName]]} {
-    $inst setPlacementStatus PLACED
-  }
-}
-
 # scan cells by clock domain
 set counts {}
 foreach clock [all_clocks] {

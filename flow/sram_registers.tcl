@@ -1,8 +1,10 @@
 # Each SRAM's registers are placed in its half of the pin channel, in front of the pins they
-# drive or read, and held there through global placement, which then places the rest of the
-# logic around them. The macro-to-register crossing has no stage to spare, and unplaced, 267 of
-# the 512 read registers landed more than 50 um from their pins. A fence did not serve: global
-# placement diverged with a region for each SRAM (GPL-0307).
+# drive or read, and held there (FIRM) for the rest of the flow. Global placement then places the
+# rest of the logic round them, and legalization cannot move them off their pins again (released
+# after global placement, 7 address registers ended 50 to 54 um from their pins). The
+# macro-to-register crossing has no stage to spare, and unplaced, 267 of the 512 read registers
+# landed more than 50 um from their pins. A fence did not serve: global placement diverged with a
+# region for each SRAM (GPL-0307).
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set halo [expr {round($::env(MPS_SRAM_HALO) * $units)}]
