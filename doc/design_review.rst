@@ -44,11 +44,11 @@ yet been made are marked as to come.
      - Serious
      - Each panel switches at round ``BASE + OFFSET_p`` of every pulse,
        whether or not its marker came. The missing state is held from window
-       close to the next trigger, and the drop-out flag loads on the switch
-       strobe.
+       close to the next trigger, and the drop-out flag loads from it one
+       round after the switch (see the row on the flag's load cycle).
      - ``+test=markers`` with a missing marker, a change of ``d_p`` and the
-       first pulse after reset. The bench run of the ECO revision, which
-       checks that exactly the missing pulse is blanked, is to come.
+       first pulse after reset. ``+test=blanking`` of the ECO revision's
+       bench checks that exactly the missing pulse is blanked.
    * - At ``LANES = 2`` the plan removed ingress lanes 2 and 3 and two valids,
        leaving 280 pins, although the hub always sends four samples per beat
        in the customer's pin order. ``LANES = 3`` was excluded on a wrong
@@ -158,6 +158,17 @@ yet been made are marked as to come.
      - A marker counts only on the beat of its panel's slot and marks the
        sample of that beat.
      - ``+test=markers``
+   * - Found while the ECO revision was written: a drop-out flag loaded on
+       the switch strobe changes before the last sample of the previous pulse
+       reaches the lane select on panels 2 to 7, because their slots read 1
+       to 3 cycles after the strobe. It blanks that sample and lets the last
+       sample of the missing pulse through.
+     - Serious
+     - Each flag loads one round after the switch, with the panel's active
+       coefficients, and the slot-0 channels take the value being loaded.
+       The specification's ECO section gives the timing.
+     - ``+test=blanking`` and every other run of the ECO revision's bench,
+       against the model in its ECO setting
    * - No failing case. The coefficients are produced in the same CORDIC pass
        as the phase, by applying the vectoring micro-rotations to a reference
        vector, instead of in a second rotation pass.
