@@ -211,6 +211,46 @@ for completeness. Area is standard-cell area without macros.
      - 0
      - 56,355
      - 974,725
+   * - synth-7
+     - ``1c7f281``
+     - hierarchical synthesis for the cells by unit (``make synth-units``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 46,335 (by unit)
+     - 713,650
+   * - cts-7
+     - ``496e568`` (tree stage only)
+     - clock tree on the place-6 placement, clock wires estimated on Metal4
+     - +0.077
+     - 0.00
+     - +0.050 (fast)
+     - not routed
+     - not routed
+     - 
+     - 
+   * - place-7
+     - ``496e568``
+     - SRAM registers placed first, placement, clock tree with branch balance, global route
+     - +0.079 (tree); -0.762 (global route)
+     - 0.00; -112.80
+     - +0.041 (fast, tree)
+     - 0
+     - not routed
+     - 55,822
+     - 
+   * - closure-10
+     - ``a5c500a``
+     - ``make signoff`` from a clean clone; stopped after placement by the floorplan check (7 address registers 50 to 54 um from their pins)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records
 -------
@@ -225,3 +265,4 @@ Records
 - First routed layout (route-5)
 - Timing ECO on the routed layout (eco-2, eco-4; sign-off runs closure-2 and closure-4)
 - Pipelined slot select and rotator products, and a whole ``make signoff`` (synth-6 to closure-9)
+- Timing from the tree stage, and a whole ``make signoff`` (cts-7 to closure-11)

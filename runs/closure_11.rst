@@ -1,0 +1,206 @@
+Timing from the tree stage, and a whole ``make signoff`` (runs cts-7 to closure-11)
+===================================================================================
+
+Run closure-9 signed off a layout that four ECO rounds had reached on the
+routed database. The base layout before them (closure-6) read -0.047 ns of
+setup slack after the tree and -1.152 ns once extracted. This record follows
+the worst endpoints of that base through the stages, gives the cause of each
+class of miss and the fix in the stage that causes it, and then the whole
+``make signoff`` of the changed flow from a clean clone (runs closure-10 and
+closure-11).
+
+The analysis runs read the closure-6 base (RTL of ``efeb189``, which the
+flow rebuilds bit for bit: the floorplan database of a new clone had the same
+checksum) with OpenSTA at the slow corner, once with each parasitic source.
+Their scripts were scratch work and are not in the repository.
+
+Estimate against extraction
+---------------------------
+
+The 60 worst endpoints at extraction were followed back to the tree stage.
+Two causes account for the drop.
+
+**The clock estimate.** On the same routed netlist, the flow's clock wire
+estimate and sign-off's extraction gave these register arrivals::
+
+    estimate   clk      registers  6567  arrival min 3.088  mean 3.258  max 3.429
+    estimate   axi_clk  registers   347  arrival min 3.224  mean 3.286  max 3.373
+    extracted  clk      registers  6567  arrival min 2.743  mean 2.934  max 3.125
+    extracted  axi_clk  registers   347  arrival min 3.203  mean 3.283  max 3.380
+
+The whole clk tree came out 0.32 ns earlier, and axi_clk did not move. A clk
+path from the port showed where: the two nets behind the root drive
+(``clock_root_drive`` to ``wire24962`` and on to ``clkbuf_regs_0_clk``, about
+140 fF each) took 0.106 and 0.136 ns estimated against 0.030 and 0.050 ns
+extracted, with input slews of 0.227 and 0.293 ns against 0.096 and 0.128 ns.
+These long nets are routed on Metal4 and Metal5, while the platform estimates
+every clock wire at 2.49 ohm/um. The axi_clk tree has no such net. The tree
+stage had balanced the two trees' means with the estimate, so every
+axi_clk-to-clk path lost about 0.35 ns once routed: the worst correlator path
+(``regs.staging_write`` to ``correlator.gen_panel[2].index[5]``) had its
+capture clock 0.36 ns before its launch clock after the tree and 0.70 ns
+extracted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parasitics on the routed base
+     - clk mean (ns)
+     - axi_clk mean (ns)
+     - Setup WNS (ns)
+   * - Platform estimate (as the tree stage)
+     - 3.258
+     - 3.286
+     - -0.062
+   * - Clock wires estimated on Metal4
+     - 2.926
+     - 3.269
+     - -0.350
+   * - Sign-off extraction
+     - 2.934
+     - 3.283
+     - -1.152
+
+With the clock wires estimated on Metal4 (``set_wire_rc -clock -layer Metal4``
+ahead of the tree), the estimate gives the extracted arrivals within 0.014 ns.
+The flow now sets it before the tree is built, so the tree, the root trim and
+the repair after it work with the arrivals that the routed tree will have.
+
+**Detours round the SRAMs.** The worst endpoint, ``marker_timing.delay_b[36]``,
+was placed in the upper pin channel, and its driver 170 um north of it in the
+logic field, across an SRAM row. The SRAMs block Metal1 to Metal4, and Metal5
+runs east to west, so the net went round the macro: its driver saw 108 fF
+extracted against 33 fF estimated, and the path took 1.26 ns in its last gate
+instead of 0.54 ns. Its other 14 stages matched the estimate within 0.2 ns in
+all. The calibrated signal estimate (3.4 ohm/um and 0.177 fF/um, from the
+extracted nets of the same layout, vias counted) made the whole design about
+0.3 ns worse and still did not show the detour, so it was not kept. Such nets
+are first seen at global route.
+
+SRAM registers
+--------------
+
+The placement was not fenced, and the registers on the SRAM pins lay far from
+them in the closure-6 base (the floorplan check's new ``sram.registers`` item,
+distances from pin to register, Manhattan):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Closure-6 base: over 50 um, largest
+     - Placed by the floorplan script: largest
+   * - Read data (512)
+     - 267, 394.8 um
+     - 33.2 um
+   * - Write data (512)
+     - 43, 233.9 um
+     - 33.7 um
+   * - Address (128)
+     - 127, 1,488.7 um
+     - 42.6 um
+
+A fence for each SRAM's registers (an inclusive region of its half of the pin
+channel) made global placement diverge (``GPL-0307 RePlAce divergence
+detected``, overflow held at 1.036 in all 16 regions). The flow now places
+each SRAM's registers before global placement (``flow/sram_registers.tcl``):
+each register goes to the free site nearest to its pin in the SRAM's half of
+the pin channel, counting the distance across rows and along them, and is held
+there through global placement, which then places the rest of the logic round
+it. Registers that synthesis merged across macros (the control registers)
+are placed at the first macro they serve and judged at the nearest. The right
+column is the placement script's result on the placed database of run
+place-7; the final layout's figures are under the clean run below.
+
+Clock skew at the gated branches
+--------------------------------
+
+With the clock wires estimated on Metal4 (run cts-7, the closure-6 placement),
+the register arrivals by clock gate ranged from 3.163 ns (the write gate of
+SRAM 2) to 3.566 ns, about an ungated mean of 3.424 ns. The tree builder
+balances a gated branch only against its own sinks. After the tree, the flow
+now gives each branch more than 0.06 ns early a delay cell in front of its
+gate (``flow/gate_balance.tcl``, three rounds at most): a ``sg13g2_buf_1``,
+or a ``sg13g2_dlygate4sd1_1`` for more than 0.2 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Branch means before
+     - Cells
+     - Branch means after
+     - Ungated mean
+   * - cts-7 (closure-6 placement)
+     - 3.163 to 3.566 ns
+     - 19
+     - 3.365 to 3.566 ns
+     - 3.424 ns
+   * - place-7 (SRAM registers placed)
+     - 2.953 to 3.254 ns
+     - 9
+     - 3.016 to 3.254 ns
+     - 3.068 ns
+
+The CORDIC gate, whose early branch gave closure-8's last miss, was 0.080 ns
+early in cts-7 and got a buffer. Late branches are left to setup repair.
+
+The changed flow at the tree and global route
+---------------------------------------------
+
+Run place-7 placed the closure-6 floorplan database again with the SRAM
+registers placed first, and built the tree with the Metal4 clock estimate and
+the branch balance (4 threads; these runs were made outside a clean clone):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - closure-6 base
+     - place-7
+   * - Tree, setup WNS at slow (estimate)
+     - -0.047 ns (clock estimate 0.32 ns late)
+     - +0.079 ns
+   * - Tree, hold WNS at fast
+     - +0.050 ns
+     - +0.041 ns
+   * - Tree, clk register spread at slow
+     - 0.341 ns
+     - 0.320 ns
+   * - Tree, mean arrivals clk and axi_clk
+     - 3.258 and 3.286 ns
+     - 3.104 and 3.129 ns
+   * - Tree, SRAM clock lead at slow
+     - 1.110 ns
+     - 1.101 ns
+   * - Global route, overflow
+     - 0
+     - 0
+   * - Global route, setup WNS at slow
+     - not taken
+     - -0.762 ns, TNS -112.8 ns
+
+At global route the worst endpoint was again a ``delay_b`` register in a pin
+channel behind a detour (an ``o21ai_1`` driving 0.13 pF with a 1.97 ns slew),
+and the next were rotator, CORDIC and beam-sum paths at -0.57 to -0.68 ns.
+Global route's parasitics put the clk registers 0.19 ns later than the tree
+stage (mean 3.290 ns) and axi_clk 0.08 ns later, where the Metal4 estimate had
+matched extraction on the closure-6 base. These two figures were the reason to
+take the changed flow through a whole ``make signoff`` rather than to judge it
+at global route.
+
+The whole run from a clean clone
+--------------------------------
+
+Run closure-10 (``git clone`` of ``a5c500a`` beside the locked limits,
+``build/`` linked to an empty cache folder, ``make signoff``) stopped after
+placement, 11 minutes in, on the floorplan check::
+
+    FAIL sram.registers: 7 registers over 50 um: gen_buffer\[0\].buffer.address\[3\]$_DFFE_PN0P_
+        53.5 um from gen_buffer\[0\].buffer.memory.memory/A_ADDR[3]; ...
+
+The registers had been released after global placement, and legalization
+moved them. They are now held in place (FIRM) for the whole flow (commit
+``b597464``). Run closure-11, the same from a clean clone of ``b597464``, had
+not finished when this record was last changed.
+

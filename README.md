@@ -78,24 +78,41 @@ Closed:
   `make signoff`).
 - One `make signoff` from a clean clone (run closure-6, 171 minutes) reached a
   verdict (FAIL) on the routed full-size design, with the own checks passing.
+- Locked limits with the frozen outline as a goal on the die area; the
+  planned size is the frozen netlist's, with cells and area by unit in the
+  specification (`make synth-units`). `signoff/pending` is empty.
+- An independent review of the pipeline change of RTL freeze, entered in the
+  design review.
 - SIGNOFF PASS on the layout after the fourth ECO round (run closure-9), and
   every own check passes on it: four-state reset run, scan shift through all
   six chains, floorplan and pins, clock trees at both corners in both modes,
   TopMetal2.
 
 Open:
-- The four-round `make signoff` has not run as one command from a clean
-  checkout: after closure-6's `make signoff`, rounds 2 to 4 and their sign-off
-  runs ran one by one with the same targets in that clone. Setup is met by
-  0.024 ns only, and each round's estimate of the nets it reroutes has been up
-  to 0.19 ns optimistic, so a rebuild may need a further round.
-- `signoff/pending` holds only the project's row on the locked cell-count
-  limit.
-- 192 of the 512 SRAM read registers were placed more than 100 um from their
-  SRAM in the closure-4 layout; the placement is not fenced, and the count was
-  not taken again on the new layout.
-- The ECO revision (panel drop-out blanking). The hand-off views were built
-  once from closure-4 (`make views`), but nothing has read them yet.
+- The flow changed after closure-9, at the stages where the base's misses
+  arose: clock wires are estimated on Metal4 at the tree stage, each SRAM's
+  registers are placed in front of its pins before global placement and held
+  there, gated clock branches are balanced after the tree, and an ECO round
+  that changes nothing keeps its routing (see the record of runs cts-7 to
+  closure-11). The changed flow has been judged at the tree stage and global
+  route (runs cts-7 and place-7) but has not yet finished a whole
+  `make signoff`; the first attempt from a clean clone (closure-10) stopped
+  after placement on the new SRAM register distance check, which led to
+  holding the registers in place. The figures in the table above are those
+  of closure-9, on the earlier flow.
+- On the earlier flow, the four-round `make signoff` never ran as one command
+  from a clean checkout (closure-6 ran one round, rounds 2 to 4 followed one
+  by one).
+- The ECO revision (panel drop-out blanking): its specification, RTL patch,
+  model setting and bench (`make eco-bench`, twelve runs, and the function
+  checks of `signoff/mps_eco.toml`) are in `eco/`. The ECO on the routed
+  database, its sign-off and its own checks are not done. The hand-off views
+  were built once from closure-4 (`make views`), and nothing has read them
+  yet.
+- Mutant draws other than sign-off's default (seeds 2 and 3, on the ECO
+  revision's copy) left four mutants of the base RTL that no run catches:
+  panel 7's staging total, the clear of the misaligned count, the reset of
+  the correlator's `take_1` and panel 2's `live` state.
 - The reset X check sees a missing reset only on a flop that holds its own
   value (a flop reloaded every cycle from reset flops, such as `beam_valid`,
   is not seen).
@@ -153,4 +170,4 @@ further ECO round adds about 25 minutes and a parasitics run of 3.
 Figures in this file come from commit `efeb189` (RTL, synthesis and layout),
 with the ECO scripts of `a2fb1f8` (run closure-9); the earlier runs' figures in
 `runs/` name their commits. The landing checks (`bash .ci/run` on a clean
-clone) last ran in full on `ff7a468` (17 minutes); later commits change the README only.
+clone) last ran in full on `a5c500a` (13 minutes, passed).
