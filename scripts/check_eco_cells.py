@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import os
 import sys
 
 import odb
@@ -18,6 +19,9 @@ args = parser.parse_args()
 
 
 def cells(path):
+    if not os.path.isfile(path):
+        print(f"FAIL {path} missing")
+        sys.exit(1)
     database = odb.dbDatabase.create()
     if odb.read_db(database, path) is None or database.getChip() is None:
         print(f"FAIL cannot read {path}")
