@@ -1,6 +1,6 @@
 # ECO revision on the routed base: synthesis of the patched sources, then the netlist patch on the
-# base's final database as a flow variant of its own, its final report and GDS, and the checks of
-# the changed cells and of the new paths' slack
+# base's final database as a flow variant of its own, its final report and GDS, the count of changed
+# cells, and the slack of the new paths on sign-off's parasitics
 
 ECO_VARIANT ?= blanking
 ECO_SOURCE_DB ?= $(MPS_WORK)/results/ihp-sg13g2/mps/closure4/6_final.odb
@@ -11,7 +11,7 @@ ECO_REPORTS = $(MPS_WORK)/reports/ihp-sg13g2/mps/$(ECO_VARIANT)
 ECO_LOGS = $(MPS_WORK)/logs/ihp-sg13g2/mps/$(ECO_VARIANT)
 ECO_NETLIST = $(ECO_RESULTS)/1_2_yosys.v
 
-.PHONY: eco-synth eco-blanking eco-blanking-route eco-check-cells eco-blanking-timing
+.PHONY: eco-synth eco-blanking eco-blanking-route eco-check-cells eco-blanking-parasitics eco-blanking-timing
 
 eco-synth: MPS_FILE_LIST = $(CURDIR)/$(ECO_SOURCE)/files.f
 eco-synth: MPS_CORES = $(ECO_THREADS)
@@ -24,6 +24,7 @@ $(ECO_NETLIST):
 eco-blanking:
 	$(MAKE) eco-blanking-route
 	$(MAKE) eco-check-cells
+	$(MAKE) eco-blanking-parasitics
 	$(MAKE) eco-blanking-timing
 
 eco-blanking-route: MPS_CORES = $(ECO_THREADS)
@@ -40,9 +41,15 @@ eco-check-cells:
 		--limit $(ECO_CELL_LIMIT) --list $(ECO_REPORTS)/eco_cells_changed.txt \
 		2>&1 | tee $(ECO_REPORTS)/check_eco_cells.txt; exit $${PIPESTATUS[0]}
 
-# the stock final report extracts one set of parasitics, which serves both corners here
+# slack from the parasitics that sign-off extracts from the ECO's layout
+ECO_SIGNOFF ?= $(MPS_ROOT)/build/signoff/$(ECO_VARIANT)-parasitics
+
+eco-blanking-parasitics:
+	signoff run signoff/mps_eco.toml -D variant=$(ECO_VARIANT) --only parasitics --out $(ECO_SIGNOFF) -j 2
+
 eco-blanking-timing:
-	MPS_DB=$(ECO_RESULTS)/6_final.odb MPS_SPEF_SLOW=$(ECO_RESULTS)/6_final.spef MPS_SPEF_FAST=$(ECO_RESULTS)/6_final.spef \
+	MPS_DB=$(ECO_RESULTS)/6_final.odb MPS_SPEF_SLOW=$(ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+		MPS_SPEF_FAST=$(ECO_SIGNOFF)/parasitics/fast_1p32V_m40C.spef \
 		MPS_SDC_FILE=$(MPS_ROOT)/constraints/mps_func.sdc MPS_ECO_CELLS=$(ECO_REPORTS)/eco_cells.txt \
 		openroad -no_init -threads $(ECO_THREADS) -exit $(MPS_ROOT)/flow/eco_report.tcl \
 		> $(ECO_REPORTS)/timing_eco.txt 2>&1; status=$$?; \

@@ -189,7 +189,6 @@ set placed {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} { lappend placed $inst }
 }
-set cells_before [llength [$block getInsts]]
 
 set_routing_layers -signal Metal1-Metal5
 set_global_routing_layer_adjustment Metal1-Metal2 0.65
