@@ -1,0 +1,142 @@
+Blanking ECO on the routed base (run eco-blanking-1)
+====================================================
+
+The ECO revision's panel drop-out blanking was applied as a netlist patch to
+the signed-off closure-4 database (RTL of ``efeb189``), without a new
+placement or route of the block. ``make eco-synth`` synthesized the patched
+sources with the flow's settings as flow variant ``blanking``. ``make
+eco-blanking ECO_SOURCE_DB=.../closure4/6_final.odb`` then ran
+``flow/eco_blanking.tcl`` on four threads, the stock final report and GDS,
+the cell count against the base, a parasitics run of sign-off and the slack
+report. The base database was read only and linked into ``build/`` for the
+sign-off runs.
+
+The patch
+---------
+
+The script matches registers of the two netlists by instance name, or by the
+name of their output net where the two syntheses kept a different register
+of a merged pair. Exactly eight registers of the patched netlist had no match,
+the blanking flags. Their fan-in cones were copied gate for gate, buffers left
+out, down to nets that the matching maps into the database: the missing
+flops of marker timing, the enables of the rotators' bank clock gates, and
+the flags themselves. Synthesis folds the read select gate into the AND-OR of
+every data bit, so that gate cannot be copied. The script places one
+``nor2b_1`` (select and not flag) on each panel's read select register and
+moves to it the loads of that register that reach only the panel's 64 lane
+data registers. It checks that these loads reach exactly the registers that
+the flag reaches in the patched netlist. Panels 0 and 1 gate with the flag's
+next value, because the patched netlist uses that value beyond the flag.
+
+::
+
+    eco: 8 new registers: lane_select.blank[0]$_DFF_PN0_ lane_select.blank[1]$_DFF_PN0_ ...
+    eco: lane_select.blank[0]$_DFF_PN0_ cone: sg13g2_inv_1 sg13g2_o21ai_1 sg13g2_nand2_1 sg13g2_inv_1
+    eco: lane_select.gen_channel[10].channel_blank$_DFFE_PN0P_ cone: sg13g2_mux2_1
+    eco: panel 0: 1 loads of lane_select.gen_channel\[0\].channel_select move to eco_blank_gate_0_0, flag next value
+    eco: panel 5: 7 loads of lane_select.gen_channel\[10\].channel_select move to eco_blank_gate_5_0, flag output
+
+Each input that lay more than 150 um from every other pin of its net got a
+``buf_4`` beside the net's driver (21 of them). Without these, the global
+route showed 1.21 ns of slew on the bank load of rotator lane 0. Each flag
+joined the nearest clock leaf of the lane select with room, and its scan
+chain after a register of that leaf. Its reset and scan enable came from the
+nearest branch of the same tree with fewer than eight loads. An earlier try
+took the neighbour's own reset and scan enable nets, which put 12 loads on a
+reset buffer. Four leaves now carry 8 sinks each, the limit.
+
+Flags and gates sit beside the loads that they drive. For panels 1 and 3 to
+7 that is the pin channel between SRAM rows 2 and 3 (y = 514 to 541 um). For
+panels 0 and 2 it is the field just above SRAM row 3 (y = 699 to 726 um),
+where the gated buffer of the select tree stands. That departs from the
+specification's Implementation section, which puts the flags of panels 4 to
+7 in the lower band. Their AND-OR loads are in the upper band in this layout.
+
+Results
+-------
+
+The first detailed route went from 1,301 violations through 520, 503 and 3
+to none. Check_antennas then found 8 nets. One repair round inserted 11
+diodes, and the second route and antenna check ended clean. The session took
+about 55 minutes, with 14.5 and 11 minutes in the two detailed routes. The
+final report and GDS took 5 more.
+
+=====================================  ==========  ===========
+Figure                                 closure-4   blanking
+=====================================  ==========  ===========
+Cells added (own count, with diodes)   -           63
+Cells added (sign-off ``frozen``)      -           52
+Cells moved, removed, resized          -           0, 0, 0
+Nets rerouted (sign-off ``frozen``)    -           247
+Router violations after the last pass  -           0
+Scan chain lengths                     345, 5 x    345, 1313, 1319,
+                                       1313        1313, 1315, 1313
+Setup WNS slow (ns)                    0.024       -2.188
+Setup TNS slow (ns)                    0.00        -121.81
+Hold WNS slow (ns)                     0.287       0.290
+Setup WNS fast (ns)                    3.295       3.293
+Hold WNS fast (ns)                     0.100       0.099
+=====================================  ==========  ===========
+
+Slack is from ``flow/eco_report.tcl`` on sign-off's extracted parasitics of
+each layout. On the base it gives sign-off's own figures, and on the ECO
+``signoff run signoff/mps_eco.toml --only parasitics,slack`` agreed::
+
+    FAIL  slack        41 of 42 items passed, 304 s
+          fail setup/func/slow_1p08V_125C: -2.1882 ns (at least 0), ingress.trigger$_DFF_PN0_/Q to lane_select.lane_data[67]$_DFF_PN0_/D; 109 of 14660 endpoints miss, by 121.8 ns in all
+
+The 52 added cells are 8 ``sdfrbpq_1`` flags, 15 cone gates (5 ``mux2_1``,
+4 ``inv_1``, 2 ``o21ai_1``, one each of ``nand2_1``, ``nand2b_1``,
+``a21oi_1`` and ``nor2_1``), 8 ``nor2b_1`` read select gates and 21
+``buf_4``. The 11 diodes from antenna repair make the own count 63. Sign-off
+does not count them.
+
+Slot 0 misses setup
+-------------------
+
+All 109 failing endpoints are lane data registers (lanes 0 to 3), on the
+bypass of panels 0 and 1. New paths through slots 1 to 3 have at least
+0.584 ns of setup slack, and every new path has at least 0.26 ns of hold
+slack. The worst path::
+
+    7.33 ^ _125207_/Y (sg13g2_nor2_1)             bank load of rotator lane 2, slot 0
+    7.94 ^ eco_blank_buffer_2/X (sg13g2_buf_4)    0.16 pF to the pin channel
+    8.32 ^ eco_blank_5/Y (sg13g2_inv_1)           flag's next value
+    8.75 v eco_blank_gate_1_0/Y (sg13g2_nor2b_1)
+   10.99 v _128746_/Y (sg13g2_nand4_1)            base AND-OR, 1.37 ns
+   12.06 v lane_select.lane_data[67]$_DFF_PN0_/D  required 9.87, slack -2.19
+
+The bank load strobe arrives 3.8 ns after its clock, at the end of the round
+start logic. The AND-OR from the gate to the lane data register takes
+3.31 ns, because its ``nand4_1`` and the ``buf_1`` after it drive long wires
+(0.09 and 0.17 pF) from the pin channel to the registers. With no delay in the
+patch at all, the path would still miss by about 0.8 ns. Resizing the two
+cells behind each of the 128 lane data bits would change 256 cells of the
+base, over the patch's limit of 300 together with the 52 added. The slot 0
+bypass therefore needs a change in the RTL or in
+the base layout (lane data registers nearer the AND-OR, or the flag loaded
+from a strobe that is ready a cycle earlier), not a larger netlist patch.
+The global route estimate in the ECO session had shown +1.51 ns on these
+paths. Only extraction showed the miss.
+
+Sign-off and own checks
+-----------------------
+
+``signoff run signoff/mps_eco.toml --only equiv,structure,frozen`` passed
+from the repository's root (``build/`` holding the flow variant and a link to
+the base) and again from the patched copy of the sources with ``-D
+flow=../../flow``. Equiv proved the patched database equal to the patched
+synthesis in 64 s (scan held off). Frozen kept ports, pins, pin order,
+outline and placement, and listed the eight flags as new clock tree sinks.
+``make check-scan`` on the ECO database shifted 4,005 bits through each of
+the six chains (PASS), with all 6,918 scan cells in a chain. The flags
+lengthen chain 2 by six and chain 4 by two, so the test program's chain
+lengths change. ``check_eco_cells.py`` passes at the limit of 300 and fails
+at a limit of 5.
+
+Not run or not checked: the rest of sign-off (routing, antenna, electrical,
+clocks, DRC, LVS, power, gate simulation, crossings, goals), the bench on the final
+netlist, and the lock check of the ECO configuration, which has no locked
+limits file of its own name. The global route adjustments in the script are
+those of the timing ECO (Metal3 at 0.5), while the flow now routes with
+Metal3 at 0.4. A base built by the changed flow has not been patched yet.

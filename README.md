@@ -105,10 +105,14 @@ Open:
   by one).
 - The ECO revision (panel drop-out blanking): its specification, RTL patch,
   model setting and bench (`make eco-bench`, twelve runs, and the function
-  checks of `signoff/mps_eco.toml`) are in `eco/`. The ECO on the routed
-  database, its sign-off and its own checks are not done. The hand-off views
-  were built once from closure-4 (`make views`), and nothing has read them
-  yet.
+  checks of `signoff/mps_eco.toml`) are in `eco/`. The netlist patch on the
+  routed closure-4 database (`make eco-blanking`, run eco-blanking-1) adds
+  52 cells and moves none, and passes equiv, structure, frozen and the scan
+  shift check, but the slot 0 bypass of panels 0 and 1 misses setup by
+  2.188 ns at the slow corner on 109 lane data registers, which no patch
+  within 300 cells can close (see the record). The rest of its sign-off is
+  not run. The hand-off views were built once from closure-4 (`make views`),
+  and nothing has read them yet.
 - Mutant draws other than sign-off's default (seeds 2 and 3, on the ECO
   revision's copy) left four mutants of the base RTL that no run catches:
   panel 7's staging total, the clear of the misaligned count, the reset of
@@ -139,6 +143,9 @@ are read from the PDK at run time.
 | `make place` | Synthesis, floorplan, power grid and placement in `build/flow/` |
 | `make cts`, `grt`, `route`, `final` | Clock trees, global routing, detailed routing, fill and GDS of the flow variant `base` |
 | `make eco-timing` | One timing ECO round on a routed layout with sign-off's parasitics (`MPS_ECO_SOURCE`, `MPS_ECO_VARIANT`, `MPS_ECO_SIGNOFF`) |
+| `make eco-synth` | Synthesis of the patched sources of the ECO revision, as flow variant `blanking` |
+| `make eco-blanking` | The blanking netlist patch on a routed base (`ECO_SOURCE_DB`, `ECO_VARIANT`), its final report and GDS, the changed-cell count, sign-off's parasitics and the new paths' slack |
+| `make eco-check-cells` | Cells added, moved, removed and resized against the base; fails over `ECO_CELL_LIMIT` (300) |
 | `make signoff` | The whole level from the sources: layout, four timing ECO rounds (variants `closure` to `closure4`, each with the parasitics that sign-off extracted from the one before), `signoff run signoff/mps.toml` on `closure4` and the own checks; fails if any of them fails |
 | `make own-checks` | The own checks on the final layout: reset X, scan shift, floorplan and pins, clock trees at each corner and mode, TopMetal2 |
 | `make views` | Hand-off views of the final layout in `build/views/` |
