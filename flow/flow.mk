@@ -94,26 +94,30 @@ eco-timing:
 		2>&1 | tee $(MPS_WORK)/logs/ihp-sg13g2/mps/$(MPS_ECO_VARIANT)/6_0_eco_timing.log; exit $${PIPESTATUS[0]}
 	$(call mps_orfs,$(MPS_WORK)) FLOW_VARIANT=$(MPS_ECO_VARIANT) do-6_report do-gds
 
-# hand-off views of the signed-off layout
+# hand-off views of one revision, each revision in a folder of its own
 MPS_VIEWS ?= $(MPS_ROOT)/build/views
 MPS_VIEW_SOURCE ?= $(MPS_WORK)/results/ihp-sg13g2/mps/closure4
 MPS_VIEW_SIGNOFF ?= $(MPS_ROOT)/build/signoff/mps
-mps_spef_slow = slow_1p08V_125C
-mps_spef_fast = fast_1p32V_m40C
+MPS_VIEW_FLOORPLAN ?= $(MPS_WORK)/floorplan
+MPS_VIEW_CORNERS = slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 
 .PHONY: views
 
 views:
 	mkdir -p $(MPS_VIEWS)
-	for corner in slow:$(mps_spef_slow) fast:$(mps_spef_fast); do \
-		spef=$(MPS_VIEW_SIGNOFF)/parasitics/$${corner#*:}.spef; \
-		MPS_CORNER=$${corner%%:*} MPS_DB=$(MPS_VIEW_SOURCE)/6_final.odb MPS_SDC_FILE=$(MPS_ROOT)/constraints/mps_func.sdc \
-			MPS_SPEF=$$spef MPS_VIEWS=$(MPS_VIEWS) \
-			openroad -no_init -exit $(MPS_ROOT)/flow/views.tcl > $(MPS_VIEWS)/views_$${corner%%:*}.log 2>&1 || exit 1; \
-		cp $$spef $(MPS_VIEWS)/mps_$${corner%%:*}.spef; \
-	done
 	cp $(MPS_VIEW_SOURCE)/6_final.gds $(MPS_VIEWS)/mps.gds
 	cp $(MPS_VIEW_SOURCE)/6_final.v $(MPS_VIEWS)/mps.v
 	cp $(MPS_ROOT)/constraints/mps_func.sdc $(MPS_ROOT)/constraints/mps_shift.sdc $(MPS_VIEWS)/
-	cp $(MPS_WORK)/floorplan/pins.tcl $(MPS_VIEWS)/mps_pins.tcl
+	cp $(MPS_VIEW_FLOORPLAN)/pins.tcl $(MPS_VIEWS)/mps_pins.tcl
+	MPS_DB=$(MPS_VIEW_SOURCE)/6_final.odb MPS_VIEWS=$(MPS_VIEWS) \
+		openroad -no_init -threads 2 -exit $(MPS_ROOT)/flow/abstract.tcl > $(MPS_VIEWS)/abstract.log 2>&1
+	sed -e '/^[[:space:]]*set_driving_cell[[:space:]]/d' -e '/^[[:space:]]*set_drive[[:space:]]/d' \
+		$(MPS_ROOT)/constraints/mps_func.sdc > $(MPS_VIEWS)/mps_func_model.sdc
+	! grep -n 'set_driv' $(MPS_VIEWS)/mps_func_model.sdc
+	for corner in $(MPS_VIEW_CORNERS); do \
+		cp $(MPS_VIEW_SIGNOFF)/parasitics/$${corner#*:}.spef $(MPS_VIEWS)/mps_$${corner%%:*}.spef || exit 1; \
+		MPS_CORNER=$${corner%%:*} MPS_DB=$(MPS_VIEW_SOURCE)/6_final.odb MPS_SDC_FILE=$(MPS_VIEWS)/mps_func_model.sdc \
+			MPS_SPEF=$(MPS_VIEWS)/mps_$${corner%%:*}.spef MPS_VIEWS=$(MPS_VIEWS) \
+			openroad -no_init -threads 2 -exit $(MPS_ROOT)/flow/views.tcl > $(MPS_VIEWS)/views_$${corner%%:*}.log 2>&1 || exit 1; \
+	done
 	ls -l $(MPS_VIEWS)
