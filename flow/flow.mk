@@ -121,3 +121,108 @@ views:
 			openroad -no_init -threads 2 -exit $(MPS_ROOT)/flow/views.tcl > $(MPS_VIEWS)/views_$${corner%%:*}.log 2>&1 || exit 1; \
 	done
 	ls -l $(MPS_VIEWS)
+
+# Each view read back once against the layout of the revision. Every part writes its own report under
+# check/, and views_check.txt gathers their verdicts; a part without its closing count fails.
+MPS_VIEW_CHECK = $(MPS_VIEWS)/check
+MPS_VIEW_TIMEOUT ?= 3600
+# The gate-level build takes about 20 minutes and each run two to three, so the check runs the AXI test
+# alone; MPS_VIEW_BENCH_RUNS='$(BENCH_RUNS)' runs all eleven.
+MPS_VIEW_BENCH_RUNS ?= +test=axi
+mps_cells = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+
+.PHONY: views-check views-check-lef views-check-liberty views-check-sdc views-check-gds views-check-netlist
+
+views-check:
+	rm -rf $(MPS_VIEW_CHECK) $(MPS_VIEWS)/views_check.txt
+	mkdir -p $(MPS_VIEW_CHECK)
+	-$(MAKE) --no-print-directory views-check-lef
+	-$(MAKE) --no-print-directory views-check-liberty
+	-$(MAKE) --no-print-directory views-check-sdc
+	-$(MAKE) --no-print-directory views-check-gds
+	-$(MAKE) --no-print-directory views-check-netlist
+	{ echo "views $(abspath $(MPS_VIEWS))"; echo "layout $(MPS_VIEW_SOURCE)/6_final.odb"; \
+	  for part in lef $(foreach corner,$(MPS_VIEW_CORNERS),liberty_$(firstword $(subst :, ,$(corner)))) \
+	      $(foreach mode,func shift,$(foreach corner,$(MPS_VIEW_CORNERS),sdc_$(mode)_$(firstword $(subst :, ,$(corner))))) gds netlist; do \
+	    report=$(MPS_VIEW_CHECK)/$$part.txt; echo; echo "$$part ($$report)"; \
+	    if [ ! -f $$report ]; then echo "FAIL $$part: no report"; continue; fi; \
+	    grep -E '^(PASS|FAIL|note) ' $$report; \
+	    grep -Eq '^[0-9]+ passed, 0 failed$$' $$report || echo "FAIL $$part: $$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $$report || echo 'no closing count')"; \
+	  done; } > $(MPS_VIEWS)/views_check.txt
+	echo >> $(MPS_VIEWS)/views_check.txt
+	echo "$$(grep -c '^PASS ' $(MPS_VIEWS)/views_check.txt) passed, $$(grep -c '^FAIL ' $(MPS_VIEWS)/views_check.txt) failed" >> $(MPS_VIEWS)/views_check.txt
+	cat $(MPS_VIEWS)/views_check.txt
+	! grep -q '^FAIL ' $(MPS_VIEWS)/views_check.txt
+
+views-check-lef:
+	timeout $(MPS_VIEW_TIMEOUT) openroad -python -exit $(MPS_ROOT)/scripts/check_views_lef.py --db $(MPS_VIEW_SOURCE)/6_final.odb \
+		--tech $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef --lef $(MPS_VIEWS)/mps.lef --pins $(MPS_VIEWS)/mps_pins.tcl \
+		> $(MPS_VIEW_CHECK)/lef.txt 2>&1; status=$$?; grep -E '^(PASS|FAIL|note) |passed,' $(MPS_VIEW_CHECK)/lef.txt; exit $$status
+
+# flat timing in OpenROAD on the layout, the model in OpenSTA, one corner a session each
+views-check-liberty:
+	status=0; \
+	for corner in $(MPS_VIEW_CORNERS); do \
+		corner=$${corner%%:*}; \
+		MPS_CORNER=$$corner MPS_DB=$(MPS_VIEW_SOURCE)/6_final.odb MPS_SDC_FILE=$(MPS_VIEWS)/mps_func_model.sdc \
+			MPS_SPEF=$(MPS_VIEWS)/mps_$$corner.spef MPS_OUT=$(MPS_VIEW_CHECK)/flat_$$corner.tsv \
+			timeout $(MPS_VIEW_TIMEOUT) openroad -no_init -threads 2 -exit $(MPS_ROOT)/scripts/check_views_flat.tcl \
+			> $(MPS_VIEW_CHECK)/flat_$$corner.log 2>&1 || rm -f $(MPS_VIEW_CHECK)/flat_$$corner.tsv; \
+		MPS_CORNER=$$corner MPS_LIBERTY=$(MPS_VIEWS)/mps_$$corner.lib MPS_FLAT=$(MPS_VIEW_CHECK)/flat_$$corner.tsv \
+			MPS_WRAPPER=$(MPS_VIEW_CHECK)/wrapper_$$corner.v \
+			timeout $(MPS_VIEW_TIMEOUT) sta -no_init -exit $(MPS_ROOT)/scripts/check_views_model.tcl \
+			> $(MPS_VIEW_CHECK)/liberty_$$corner.txt 2>&1 || status=1; \
+		grep -E '^(PASS|FAIL|note) |passed,' $(MPS_VIEW_CHECK)/liberty_$$corner.txt; \
+	done; \
+	exit $$status
+
+# both SDC views on the layout with the SPEF view of each corner, against sign-off's worst slacks
+views-check-sdc:
+	status=0; \
+	for mode in func shift; do \
+		for corner in $(MPS_VIEW_CORNERS); do \
+			MPS_CORNER=$${corner%%:*} MPS_MODE=$$mode MPS_DB=$(MPS_VIEW_SOURCE)/6_final.odb MPS_SDC_FILE=$(MPS_VIEWS)/mps_$$mode.sdc \
+				MPS_SPEF=$(MPS_VIEWS)/mps_$${corner%%:*}.spef MPS_SIGNOFF_REPORT=$(MPS_VIEW_SIGNOFF)/report.json \
+				MPS_SIGNOFF_CORNER=$${corner#*:} timeout $(MPS_VIEW_TIMEOUT) openroad -no_init -threads 2 -exit \
+				$(MPS_ROOT)/scripts/check_views_sdc.tcl > $(MPS_VIEW_CHECK)/sdc_$${mode}_$${corner%%:*}.txt 2>&1 || status=1; \
+			grep -E '^(PASS|FAIL|note) |passed,' $(MPS_VIEW_CHECK)/sdc_$${mode}_$${corner%%:*}.txt; \
+		done; \
+	done; \
+	exit $$status
+
+views-check-gds:
+	timeout $(MPS_VIEW_TIMEOUT) $(PYTHON_EXE) $(MPS_ROOT)/scripts/check_views_gds.py --gds $(MPS_VIEWS)/mps.gds \
+		--lef $(MPS_VIEWS)/mps.lef --top mps > $(MPS_VIEW_CHECK)/gds.txt 2>&1; status=$$?; cat $(MPS_VIEW_CHECK)/gds.txt; exit $$status
+
+# Gate-level bench on the netlist view with a run-time copy of the kit's cell models, changed twice for
+# Verilator. It leaves the delayed signals of $recrem undriven, which holds every flop in reset, so the
+# copy names the recovery checks $setuphold. It also turns the sequential primitives into blocking
+# assignments, so that in a zero-delay run a flop takes the new state of the flop before it on the same
+# edge; the copy gives each flop and latch output a delay of 10 ps.
+views-check-netlist:
+	rm -rf $(MPS_VIEW_CHECK)/bench
+	mkdir -p $(MPS_VIEW_CHECK)/bench
+	sed -e 's/\$$recrem\b/$$setuphold/' -e 's/buf (Q\(_N\)\?, int_fwire_IQ\(N\)\?);/buf #(0.01) (Q\1, int_fwire_IQ\2);/' \
+		$(mps_cells)/sg13g2_stdcell.v > $(MPS_VIEW_CHECK)/bench/sg13g2_stdcell.v
+	test $$(grep -c 'buf #(0.01) (Q' $(MPS_VIEW_CHECK)/bench/sg13g2_stdcell.v) -gt 0
+	{ timeout $(MPS_VIEW_TIMEOUT) verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 -DFUNCTIONAL \
+		--output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" \
+		--top-module mps_tb -Mdir $(MPS_VIEW_CHECK)/bench/obj $(mps_cells)/sg13g2_udp.v $(MPS_VIEW_CHECK)/bench/sg13g2_stdcell.v \
+		$(BENCH_SRAM)/RM_IHPSG13_1P_256x32_c2_bm_bist.v $(BENCH_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+		$(MPS_VIEWS)/mps.v tb/mps_tb.sv > $(MPS_VIEW_CHECK)/bench/build.log 2>&1 \
+		&& echo "PASS netlist.build: $(MPS_VIEWS)/mps.v with $(mps_cells)" \
+		|| echo "FAIL netlist.build: see $(MPS_VIEW_CHECK)/bench/build.log"; \
+	  for run in $(MPS_VIEW_BENCH_RUNS); do \
+		log=$(MPS_VIEW_CHECK)/bench/$$(echo $$run | tr -d '+' | tr ' =' ',_').log; \
+		start=$$(date +%s); \
+		timeout $(MPS_VIEW_TIMEOUT) $(MPS_VIEW_CHECK)/bench/obj/Vmps_tb $$run +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+		verdict=$$(grep -v '^- ' $$log | grep -v '^FIGURE ' | tail -n 1); \
+		if [ "$$verdict" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+			echo "PASS netlist.bench $$run: $$(grep -m1 '^FIGURE cycles' $$log | cut -d' ' -f3) cycles in $$(( $$(date +%s) - start )) s"; \
+		else \
+			echo "FAIL netlist.bench $$run: see $$log"; \
+		fi; \
+	  done; } > $(MPS_VIEW_CHECK)/netlist.txt
+	echo "$$(grep -c '^PASS ' $(MPS_VIEW_CHECK)/netlist.txt) passed, $$(grep -c '^FAIL ' $(MPS_VIEW_CHECK)/netlist.txt) failed" >> $(MPS_VIEW_CHECK)/netlist.txt
+	cat $(MPS_VIEW_CHECK)/netlist.txt
+	! grep -q '^FAIL ' $(MPS_VIEW_CHECK)/netlist.txt
