@@ -126,8 +126,8 @@ views:
 # check/, and views_check.txt gathers their verdicts; a part without its closing count fails.
 MPS_VIEW_CHECK = $(MPS_VIEWS)/check
 MPS_VIEW_TIMEOUT ?= 3600
-# The gate-level build takes about 20 minutes and each run two to three, so the check runs the AXI test
-# alone; MPS_VIEW_BENCH_RUNS='$(BENCH_RUNS)' runs all eleven.
+# The gate-level build takes about 12 minutes and the eleven runs half an hour, so the check runs the
+# AXI test alone; MPS_VIEW_BENCH_RUNS='$(BENCH_RUNS)' runs all of them.
 MPS_VIEW_BENCH_RUNS ?= +test=axi
 mps_cells = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 

@@ -1,6 +1,7 @@
 # Model and flat run share the timer, netlist, parasitics and constraints, so the arcs agree to the
 # model's rounding, except that an output arc drops the driver's share of its own port net. The
-# tolerance stays below the 25 ps or more that a driving cell on the clock port adds to every arc.
+# tolerance stays well below the 35 ps (axi_clk) and 69 ps (clk) that an sg13g2_buf_4 on the clock
+# port adds to each clock-to-output arc at the slow corner.
 set tolerance 0.005
 
 set corner $::env(MPS_CORNER)
