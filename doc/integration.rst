@@ -103,28 +103,69 @@ in the interface specification.
 Hand-off views
 --------------
 
-Each revision is delivered with the views below. The Makefile builds all of
-them from the routed database of the revision.
+Each revision is delivered with the views below, in a folder of its own.
+``make views`` writes them into ``MPS_VIEWS`` from the routed database of the
+revision (``MPS_VIEW_SOURCE``), the parasitics that sign-off extracted from it
+(``MPS_VIEW_SIGNOFF``) and the pin file of its floorplan
+(``MPS_VIEW_FLOORPLAN``). ``make views-check`` reads every view back and
+writes ``views_check.txt`` beside them.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File
      - Content
    * - GDS
+     - ``mps.gds``
      - Full layout of the block
    * - LEF abstract
-     - Outline, pins, supply straps and routing blockages
-   * - Liberty timing model
-     - Port timing of the block at the sign-off corners
+     - ``mps.lef``
+     - Outline, pins, supply straps on TopMetal1, and one obstruction over
+       the core on each layer from Metal1 to TopMetal1
+   * - Liberty timing models
+     - ``mps_slow.lib``, ``mps_typ.lib``, ``mps_fast.lib``
+     - Port timing of the ``func`` mode at the three sign-off corners
    * - Netlist
+     - ``mps.v``
      - Verilog netlist of the routed block
    * - SPEF
-     - Extracted parasitics of the routed block
+     - ``mps_slow.spef``, ``mps_typ.spef``, ``mps_fast.spef``
+     - Parasitics that sign-off extracted from the layout, by corner
    * - SDC
-     - Constraints of the block by mode
+     - ``mps_func.sdc``, ``mps_shift.sdc``
+     - Constraints of the block by mode, as signed off
    * - Pin file
+     - ``mps_pins.tcl``
      - Position and layer of every signal pin
+
+The abstract carries no antenna data for its pins, so the chip's antenna
+repair does not see the gates behind the block's inputs.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written in an OpenROAD session of its own with one corner
+loaded, because with several corners loaded the fast model takes the slow
+corner's clock-to-output delays. The session reads ``mps_func_model.sdc``, a
+copy of the ``func`` constraints without driving cells that is written beside
+the views, since ``write_timing_model`` would count the driving cell of the
+clock port into every arc.
+
+The timer sets the derates of the SDC aside while it writes a model, so the
+models carry no on-chip variation. With the block's 5% derate, the flat timing
+of the ports that ``make views-check`` compares moves by up to 0.23 ns at the
+slow corner, 0.15 ns at the typical and 0.10 ns at the fast corner, always in
+the direction that costs margin. Input setup and hold requirements grow, and
+the late and early clock-to-output delays move apart. The chip must allow for
+this at the block's ports. Each clock-to-output arc holds one delay, the late
+one, which without derate equals the early one.
+
+A model holds the block's clock insertion delay in its arcs, and gives it as
+the minimum and maximum clock tree path of ``clk`` and ``axi_clk``. It is timed
+with propagated clocks, because with an ideal clock OpenSTA takes the insertion
+delay out of the clock-to-output arcs. The ``shift`` mode has no model, and
+``VDD`` and ``VSS`` appear in the models as input pins without arcs.
 
 Revisions
 ---------

@@ -82,6 +82,11 @@ Closed:
   every own check passes on it: four-state reset run, scan shift through all
   six chains, floorplan and pins, clock trees at both corners in both modes,
   TopMetal2.
+- Hand-off views of that layout (`make views`) at the slow, typical and fast
+  corners, each read back by `make views-check` (run views-1): LEF and pin
+  file against the layout, the Liberty models against flat timing, both SDC
+  views with the SPEF views against sign-off's slacks, GDS against LEF, and
+  the netlist through the gate-level bench.
 
 Open:
 - The four-round `make signoff` has not run as one command from a clean
@@ -94,8 +99,7 @@ Open:
 - 192 of the 512 SRAM read registers were placed more than 100 um from their
   SRAM in the closure-4 layout; the placement is not fenced, and the count was
   not taken again on the new layout.
-- The ECO revision (panel drop-out blanking). The hand-off views were built
-  once from closure-4 (`make views`), but nothing has read them yet.
+- The ECO revision (panel drop-out blanking).
 - The reset X check sees a missing reset only on a flop that holds its own
   value (a flop reloaded every cycle from reset flops, such as `beam_valid`,
   is not seen).
@@ -124,7 +128,8 @@ are read from the PDK at run time.
 | `make eco-timing` | One timing ECO round on a routed layout with sign-off's parasitics (`MPS_ECO_SOURCE`, `MPS_ECO_VARIANT`, `MPS_ECO_SIGNOFF`) |
 | `make signoff` | The whole level from the sources: layout, three timing ECO rounds (variants `closure`, `closure2`, `closure3`), `signoff run signoff/mps.toml` on `closure3` and the own checks; fails if any of them fails |
 | `make own-checks` | The own checks on the final layout: reset X, scan shift, floorplan and pins, clock trees at each corner and mode, TopMetal2 |
-| `make views` | Hand-off views of the final layout in `build/views/` |
+| `make views` | Hand-off views of one revision in `MPS_VIEWS` (`build/views/` by default) |
+| `make views-check` | Reads each view back and writes `views_check.txt` beside the views; fails on any mismatch |
 | `make check-reset-x` | Four-state Icarus run of the RTL through both resets |
 | `make check-scan` | Shifts patterns through every scan chain of a netlist (`SCAN_DB=`) |
 
