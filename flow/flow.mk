@@ -123,7 +123,7 @@ views:
 	ls -l $(MPS_VIEWS)
 
 # Each view read back once against the layout of the revision. Every part writes its own report under
-# check/, and views_check.txt gathers their verdicts; a part without its closing count fails.
+# check/, and views_check.txt gathers their verdicts. A part without its closing count fails.
 MPS_VIEW_CHECK = $(MPS_VIEWS)/check
 MPS_VIEW_TIMEOUT ?= 3600
 # The gate-level build takes about 12 minutes and the eleven runs half an hour, so the check runs the

@@ -225,3 +225,4 @@ Records
 - First routed layout (route-5)
 - Timing ECO on the routed layout (eco-2, eco-4; sign-off runs closure-2 and closure-4)
 - Pipelined slot select and rotator products, and a whole ``make signoff`` (synth-6 to closure-9)
+- Hand-off views of closure-4 (views-1)

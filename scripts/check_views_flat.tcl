@@ -14,8 +14,8 @@ set outputs {beam_h_i[0] beam_h_q[19] beam_v_i[10] beam_v_q[19] beam_valid
   s_axi_awready s_axi_wready s_axi_bresp[1] s_axi_bvalid s_axi_arready s_axi_rdata[0] s_axi_rdata[31] s_axi_rresp[1] s_axi_rvalid
   scan_out[0] scan_out[5]}
 
-# Arcs as write_timing_model measures them: an input's margin against the capturing clock pin, and an
-# output's arrival after the launching edge, all edges at time 0.
+# An input's margin against the capturing clock pin and an output's arrival after the launching edge,
+# as write_timing_model measures them, with every edge at time 0.
 proc ns {seconds} { format %.5f [expr {$seconds * 1e9}] }
 
 proc port_timing {inputs outputs} {
