@@ -266,3 +266,4 @@ Records
 - Timing ECO on the routed layout (eco-2, eco-4; sign-off runs closure-2 and closure-4)
 - Pipelined slot select and rotator products, and a whole ``make signoff`` (synth-6 to closure-9)
 - Timing from the tree stage, and a whole ``make signoff`` (cts-7 to closure-11)
+- Hand-off views of the closure-9 layout (views-1)

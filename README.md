@@ -87,6 +87,11 @@ Closed:
   every own check passes on it: four-state reset run, scan shift through all
   six chains, floorplan and pins, clock trees at both corners in both modes,
   TopMetal2.
+- Hand-off views of that layout (`make views`) at the slow, typical and fast
+  corners, each read back by `make views-check` (run views-1): LEF and pin
+  file against the layout, the Liberty models against flat timing, both SDC
+  views with the SPEF views against sign-off's slacks, GDS against LEF, and
+  the netlist through the gate-level bench.
 
 Open:
 - The flow changed after closure-9, at the stages where the base's misses
@@ -106,9 +111,9 @@ Open:
 - The ECO revision (panel drop-out blanking): its specification, RTL patch,
   model setting and bench (`make eco-bench`, twelve runs, and the function
   checks of `signoff/mps_eco.toml`) are in `eco/`. The ECO on the routed
-  database, its sign-off and its own checks are not done. The hand-off views
-  were built once from closure-4 (`make views`), and nothing has read them
-  yet.
+  database, its sign-off, its own checks and its hand-off views are not done.
+  The base's views were built and read back from closure-9's layout, not yet
+  from a layout of the changed flow.
 - Mutant draws other than sign-off's default (seeds 2 and 3, on the ECO
   revision's copy) left four mutants of the base RTL that no run catches:
   panel 7's staging total, the clear of the misaligned count, the reset of
@@ -141,7 +146,8 @@ are read from the PDK at run time.
 | `make eco-timing` | One timing ECO round on a routed layout with sign-off's parasitics (`MPS_ECO_SOURCE`, `MPS_ECO_VARIANT`, `MPS_ECO_SIGNOFF`) |
 | `make signoff` | The whole level from the sources: layout, four timing ECO rounds (variants `closure` to `closure4`, each with the parasitics that sign-off extracted from the one before), `signoff run signoff/mps.toml` on `closure4` and the own checks; fails if any of them fails |
 | `make own-checks` | The own checks on the final layout: reset X, scan shift, floorplan and pins, clock trees at each corner and mode, TopMetal2 |
-| `make views` | Hand-off views of the final layout in `build/views/` |
+| `make views` | Hand-off views of one revision in `MPS_VIEWS` (`build/views/` by default) |
+| `make views-check` | Reads each view back and writes `views_check.txt` beside the views; fails on any mismatch |
 | `make check-reset-x` | Four-state Icarus run of the RTL through both resets |
 | `make check-scan` | Shifts patterns through every scan chain of a netlist (`SCAN_DB=`) |
 
