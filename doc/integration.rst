@@ -45,12 +45,17 @@ Power
 The supply pins ``VDD`` and ``VSS`` are TopMetal1 straps that run north to
 south over the whole block. The chip's TopMetal2 grid runs east to west over
 the block and lands on them. The block has no shapes on TopMetal2, so the chip
-grid can use the whole layer above it.
+grid can use the whole layer above it. Where two TopMetal2 lines run side by
+side for more than 50 um and one of them is wider than 5 um, the kit's rule
+TM2.bR asks for 5 um between them, in straps and rings as well as in signal
+wiring.
 
 The block is signed off against its own static drop limit, given under Power
 grid in the specification, measured from its TopMetal1 straps. In a hierarchy
 the drops of the levels add, so the chip grid needs its own share on top of the
-block's, and the two shares together must fit the chip's supply budget.
+block's, and the two shares together must fit the chip's supply budget. On
+the bench workload the block drew 97.9 mW and dropped 0.215% of the supply
+(2.58 mV) from its straps (run closure-9), against its limit of 3% per rail.
 
 Port budgets
 ------------
@@ -173,8 +178,9 @@ Revisions
 Two revisions are delivered, the base block ``mps`` and the ECO revision
 ``mps_eco``. The ECO revision adds panel drop-out blanking. When a panel's
 marker has not arrived by the close of the marker window, both of its channels
-contribute zero to that pulse's beam sum. The per-panel flag is taken at window
-close and applied at the lane select beside the buffers. The base revision
+contribute zero to that pulse's beam sum. The panel's missing state is latched
+at window close, and its blanking flag beside the lane select takes it one
+round after the panel's switch, with the pulse's coefficients. The base revision
 ships without it because the choice between excluding a panel and degraded
 summing has not been made yet.
 
