@@ -1003,7 +1003,11 @@ def limits_test(seed=1):
     for rnd in range(190, 280):
         for slot in (1, 2, 3):
             stim.trigger(pulse_start + 4 * rnd + slot)
-    stim.read(pulse_start + 4 * 290, REG_EVENT_COUNT)
+    saturated = stim.read(pulse_start + 4 * 290, REG_EVENT_COUNT)
+
+    # clear by a low-byte write
+    clear = stim.write(saturated.deadline + 4, REG_EVENT_COUNT, 0x5A, strobe=0x1)
+    stim.read(clear.deadline + 12, REG_EVENT_COUNT)
 
     # every panel's range bit set and cleared at its switch, at buffer delays of 256 and 255 rounds,
     # and read between the window close and the switch, where DELAY still holds the previous switch
