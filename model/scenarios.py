@@ -1022,6 +1022,20 @@ def limits_test(seed=1):
         pulse_start = start
         start = stim.pulse(start, cfg, rounds, marks, {c: random_weight(rng, 10000) for c in range(16)})
         assert not stim.place_reads(stim.quiet(pulse_start, cfg, rounds)[:2], delays)
+
+    # copy onto switches in rounds 0, 1 and 32
+    # a base delay of 63 with offsets of -62 and -63 puts the sums at 1 and 0, where the switch that
+    # the copy decides in the trigger's own round turns on every bit of the staging base delay
+    edge = staging_image(base=0x3F, window=4, burst_offset=1, offsets=[-62, -63, -62, -63, -62, -63, -62, -31],
+                         ref=ref)
+    assert stim.apply(stim.stage(pulse_start + 4 * 150, edge)) < start
+    cfg = Config(edge)
+    assert [cfg.switch_round(p) for p in range(8)] == [1, 0, 1, 0, 1, 0, 1, 32]
+    rounds = cfg.pulse_rounds() + 5
+    for _ in range(2):
+        pulse_start = start
+        start = stim.random_pulse(start, cfg, rounds, amplitude=10000)
+        stim.place_reads(stim.quiet(pulse_start, cfg, rounds)[:1], [REG_DELAY + 28, REG_DELAY])
     stim.finish(start + 4 * 40)
     return stim
 
