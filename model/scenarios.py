@@ -1015,6 +1015,11 @@ def limits_test(seed=1):
     assert stim.apply(stim.stage(pulse_start + 4 * 150, wide)) < start
     cfg = Config(wide)
     rounds = cfg.pulse_rounds() + 7
+
+    # missing bits of the window-0 pulse, cleared by the trigger and read before the window closes
+    early = stim.read(start + 80, REG_STATUS)
+    assert early.deadline + 8 < start + 4 * cfg.window
+
     for number in range(4):
         marks = {p: cfg.switch_round(p) - 256 + (number + p) % 2 for p in range(8)}
         if number == 3:
