@@ -1028,10 +1028,11 @@ def limits_test(seed=1):
         start = stim.pulse(start, cfg, rounds, marks, {c: random_weight(rng, 10000) for c in range(16)})
         assert not stim.place_reads(stim.quiet(pulse_start, cfg, rounds)[:2], delays)
 
-    # copy onto switches in rounds 0, 1 and 32
+    # copy onto switches in rounds 0, 1 and 32, with a burst offset of 150
     # a base delay of 63 with offsets of -62 and -63 puts the sums at 1 and 0, where the switch that
     # the copy decides in the trigger's own round turns on every bit of the staging base delay
-    edge = staging_image(base=0x3F, window=4, burst_offset=1, offsets=[-62, -63, -62, -63, -62, -63, -62, -31],
+    # the burst offset is above 128, so each panel's count to its burst start passes every bit
+    edge = staging_image(base=0x3F, window=4, burst_offset=150, offsets=[-62, -63, -62, -63, -62, -63, -62, -31],
                          ref=ref)
     assert stim.apply(stim.stage(pulse_start + 4 * 150, edge)) < start
     cfg = Config(edge)

@@ -26,7 +26,7 @@ cell.
 | `+test=axi_reset` | `axi_aresetn` alone mid-traffic, during a pending apply, during a status read, and once with `scan_mode` high while a read response is stalled |
 | `+test=both_resets` | Both resets after random traffic, and in either `clk` cycle of one `axi_clk` cycle while an apply is taken |
 | `+test=axi` | Reset values, back-to-back transfers, stalls, address and data order, a second read or write presented while the first waits for its response, simultaneous read and write, unused addresses, strobes, read-only registers |
-| `+test=limits` | Clamped buffer delays, negative switch rounds, window 0 with `STATUS.missing` read again before the next pulse's window closes, late phases, a trigger during solving, misaligned triggers until their count saturates and a clear of it by a write to the low byte, a pulse too short for a switch, every panel's range bit set and cleared at buffer delays of 256 and 255 rounds, and a copy onto switches in rounds 0, 1 and 32, which the trigger decides from the staging set |
+| `+test=limits` | Clamped buffer delays, negative switch rounds, window 0 with `STATUS.missing` read again before the next pulse's window closes, late phases, a trigger during solving, misaligned triggers until their count saturates and a clear of it by a write to the low byte, a pulse too short for a switch, every panel's range bit set and cleared at buffer delays of 256 and 255 rounds, and a copy onto switches in rounds 0, 1 and 32, which the trigger decides from the staging set, with a burst offset of 150 |
 | `+test=valids` | Missing samples in and out of bursts, counted, the count cleared by writes, and 16,400 beats with every lane missing, so that the count saturates |
 | `+test=workload +seed=2` | The workload with other delays, phases and data |
 
