@@ -93,3 +93,26 @@ a beam sample may be optional, each tied to a numbered choice: the outcome
 first observed must hold for every later check of that choice. Reads close to
 an internal event accept the value before or after it, with choice 0, which is
 not tied.
+
+## Surviving mutants
+
+Two mutants of the sign-off's draw with `--seed 3` change nothing at the ports,
+so no run can catch them and they stay as survivors.
+
+The first is the register `take_1` of the correlator without its reset (number
+28). It then loads `take_pair` at every `clk` edge. During a core reset
+`take_pair` is low, because every register it is made from is reset, and the
+internal core reset always spans at least one edge, since it comes from the
+synchronizer or, with `scan_mode` high, from the pin, which stays low for at
+least four cycles. From that edge on `take_1` equals the design's, and until it
+the registers that `take_1` feeds, `take_2` and the product registers, are held
+in reset.
+
+The second is the signal `live` of panel 2 in the correlator inverted (number
+110). Between the beats of the panel's slot, `armed` then toggles every cycle
+instead of holding its value, and an accepted trigger sets it. The trigger falls
+on phase 0, so in the next cycle, the panel's first beat, `live` is low as in
+the design. Two beats of slot 1 are four cycles apart, with three toggles
+between them, so `live` agrees with the design on every beat of the slot, which
+are the only cycles where it decides a visit or a take. The same inversion on a
+panel of slot 0 or slot 2 does change which beats the correlator takes.
