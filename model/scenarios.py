@@ -1003,7 +1003,11 @@ def limits_test(seed=1):
     for rnd in range(190, 280):
         for slot in (1, 2, 3):
             stim.trigger(pulse_start + 4 * rnd + slot)
-    stim.read(pulse_start + 4 * 290, REG_EVENT_COUNT)
+    saturated = stim.read(pulse_start + 4 * 290, REG_EVENT_COUNT)
+
+    # clear by a low-byte write
+    clear = stim.write(saturated.deadline + 4, REG_EVENT_COUNT, 0x5A, strobe=0x1)
+    stim.read(clear.deadline + 12, REG_EVENT_COUNT)
 
     # every panel's range bit set and cleared at its switch, at buffer delays of 256 and 255 rounds,
     # and read between the window close and the switch, where DELAY still holds the previous switch
@@ -1011,6 +1015,11 @@ def limits_test(seed=1):
     assert stim.apply(stim.stage(pulse_start + 4 * 150, wide)) < start
     cfg = Config(wide)
     rounds = cfg.pulse_rounds() + 7
+
+    # missing bits of the window-0 pulse, cleared by the trigger and read before the window closes
+    early = stim.read(start + 80, REG_STATUS)
+    assert early.deadline + 8 < start + 4 * cfg.window
+
     for number in range(4):
         marks = {p: cfg.switch_round(p) - 256 + (number + p) % 2 for p in range(8)}
         if number == 3:
@@ -1018,6 +1027,21 @@ def limits_test(seed=1):
         pulse_start = start
         start = stim.pulse(start, cfg, rounds, marks, {c: random_weight(rng, 10000) for c in range(16)})
         assert not stim.place_reads(stim.quiet(pulse_start, cfg, rounds)[:2], delays)
+
+    # copy onto switches in rounds 0, 1 and 32, with a burst offset of 150
+    # a base delay of 63 with offsets of -62 and -63 puts the sums at 1 and 0, where the switch that
+    # the copy decides in the trigger's own round turns on every bit of the staging base delay
+    # the burst offset is above 128, so each panel's count to its burst start passes every bit
+    edge = staging_image(base=0x3F, window=4, burst_offset=150, offsets=[-62, -63, -62, -63, -62, -63, -62, -31],
+                         ref=ref)
+    assert stim.apply(stim.stage(pulse_start + 4 * 150, edge)) < start
+    cfg = Config(edge)
+    assert [cfg.switch_round(p) for p in range(8)] == [1, 0, 1, 0, 1, 0, 1, 32]
+    rounds = cfg.pulse_rounds() + 5
+    for _ in range(2):
+        pulse_start = start
+        start = stim.random_pulse(start, cfg, rounds, amplitude=10000)
+        stim.place_reads(stim.quiet(pulse_start, cfg, rounds)[:1], [REG_DELAY + 28, REG_DELAY])
     stim.finish(start + 4 * 40)
     return stim
 
