@@ -114,10 +114,12 @@ Open:
   database, its sign-off, its own checks and its hand-off views are not done.
   The base's views were built and read back from closure-9's layout, not yet
   from a layout of the changed flow.
-- Mutant draws other than sign-off's default (seeds 2 and 3, on the ECO
-  revision's copy) left four mutants of the base RTL that no run catches:
-  panel 7's staging total, the clear of the misaligned count, the reset of
-  the correlator's `take_1` and panel 2's `live` state.
+- Two mutants of other draws than sign-off's default (seed 3) survive as
+  equivalent: the reset of the correlator's `take_1` and an inversion of panel
+  2's `live` state change nothing at the ports (tb/README.md gives the
+  reasoning; the proofs of it were scratch runs and are not in the
+  repository). The other survivors of those draws are caught by the extended
+  `limits` run.
 - The reset X check sees a missing reset only on a flop that holds its own
   value (a flop reloaded every cycle from reset flops, such as `beam_valid`,
   is not seen).
