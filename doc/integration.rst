@@ -45,12 +45,17 @@ Power
 The supply pins ``VDD`` and ``VSS`` are TopMetal1 straps that run north to
 south over the whole block. The chip's TopMetal2 grid runs east to west over
 the block and lands on them. The block has no shapes on TopMetal2, so the chip
-grid can use the whole layer above it.
+grid can use the whole layer above it. Where two TopMetal2 lines run side by
+side for more than 50 um and one of them is wider than 5 um, the kit's rule
+TM2.bR asks for 5 um between them, in straps and rings as well as in signal
+wiring.
 
 The block is signed off against its own static drop limit, given under Power
 grid in the specification, measured from its TopMetal1 straps. In a hierarchy
 the drops of the levels add, so the chip grid needs its own share on top of the
-block's, and the two shares together must fit the chip's supply budget.
+block's, and the two shares together must fit the chip's supply budget. On
+the bench workload the block drew 97.9 mW and dropped 0.215% of the supply
+(2.58 mV) from its straps (run closure-9), against its limit of 3% per rail.
 
 Port budgets
 ------------
@@ -103,28 +108,69 @@ in the interface specification.
 Hand-off views
 --------------
 
-Each revision is delivered with the views below. The Makefile builds all of
-them from the routed database of the revision.
+Each revision is delivered with the views below, in a folder of its own.
+``make views`` writes them into ``MPS_VIEWS`` from the routed database of the
+revision (``MPS_VIEW_SOURCE``), the parasitics that sign-off extracted from it
+(``MPS_VIEW_SIGNOFF``) and the pin file of its floorplan
+(``MPS_VIEW_FLOORPLAN``). ``make views-check`` reads every view back and
+writes ``views_check.txt`` beside them.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File
      - Content
    * - GDS
+     - ``mps.gds``
      - Full layout of the block
    * - LEF abstract
-     - Outline, pins, supply straps and routing blockages
-   * - Liberty timing model
-     - Port timing of the block at the sign-off corners
+     - ``mps.lef``
+     - Outline, pins, supply straps on TopMetal1, and one obstruction over
+       the core on each layer from Metal1 to TopMetal1
+   * - Liberty timing models
+     - ``mps_slow.lib``, ``mps_typ.lib``, ``mps_fast.lib``
+     - Port timing of the ``func`` mode at the three sign-off corners
    * - Netlist
+     - ``mps.v``
      - Verilog netlist of the routed block
    * - SPEF
-     - Extracted parasitics of the routed block
+     - ``mps_slow.spef``, ``mps_typ.spef``, ``mps_fast.spef``
+     - Parasitics that sign-off extracted from the layout, by corner
    * - SDC
-     - Constraints of the block by mode
+     - ``mps_func.sdc``, ``mps_shift.sdc``
+     - Constraints of the block by mode, as signed off
    * - Pin file
+     - ``mps_pins.tcl``
      - Position and layer of every signal pin
+
+The abstract carries no antenna data for its pins, so the chip's antenna
+repair does not see the gates behind the block's inputs.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written in an OpenROAD session of its own with one corner
+loaded, because with several corners loaded the fast model takes the slow
+corner's clock-to-output delays. The session reads ``mps_func_model.sdc``, a
+copy of the ``func`` constraints without driving cells that is written beside
+the views, since ``write_timing_model`` would count the driving cell of the
+clock port into every arc.
+
+The timer sets the derates of the SDC aside while it writes a model, so the
+models carry no on-chip variation. With the block's 5% derate, the flat timing
+of the ports that ``make views-check`` compares moves by up to 0.23 ns at the
+slow corner, 0.15 ns at the typical and 0.10 ns at the fast corner, always in
+the direction that costs margin. Input setup and hold requirements grow, and
+the late and early clock-to-output delays move apart. The chip must allow for
+this at the block's ports. Each clock-to-output arc holds one delay, the late
+one, which without derate equals the early one.
+
+A model holds the block's clock insertion delay in its arcs, and gives it as
+the minimum and maximum clock tree path of ``clk`` and ``axi_clk``. It is timed
+with propagated clocks, because with an ideal clock OpenSTA takes the insertion
+delay out of the clock-to-output arcs. The ``shift`` mode has no model, and
+``VDD`` and ``VSS`` appear in the models as input pins without arcs.
 
 Revisions
 ---------
@@ -132,8 +178,9 @@ Revisions
 Two revisions are delivered, the base block ``mps`` and the ECO revision
 ``mps_eco``. The ECO revision adds panel drop-out blanking. When a panel's
 marker has not arrived by the close of the marker window, both of its channels
-contribute zero to that pulse's beam sum. The per-panel flag is taken at window
-close and applied at the lane select beside the buffers. The base revision
+contribute zero to that pulse's beam sum. The panel's missing state is latched
+at window close, and its blanking flag beside the lane select takes it one
+round after the panel's switch, with the pulse's coefficients. The base revision
 ships without it because the choice between excluding a panel and degraded
 summing has not been made yet.
 

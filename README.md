@@ -87,6 +87,11 @@ Closed:
   every own check passes on it: four-state reset run, scan shift through all
   six chains, floorplan and pins, clock trees at both corners in both modes,
   TopMetal2.
+- Hand-off views of that layout (`make views`) at the slow, typical and fast
+  corners, each read back by `make views-check` (run views-1): LEF and pin
+  file against the layout, the Liberty models against flat timing, both SDC
+  views with the SPEF views against sign-off's slacks, GDS against LEF, and
+  the netlist through the gate-level bench.
 
 Open:
 - The flow changed after closure-9, at the stages where the base's misses
@@ -110,13 +115,15 @@ Open:
   52 cells and moves none, and passes equiv, structure, frozen and the scan
   shift check, but the slot 0 bypass of panels 0 and 1 misses setup by
   2.188 ns at the slow corner on 109 lane data registers, which no patch
-  within 300 cells can close (see the record). The rest of its sign-off is
-  not run. The hand-off views were built once from closure-4 (`make views`),
-  and nothing has read them yet.
-- Mutant draws other than sign-off's default (seeds 2 and 3, on the ECO
-  revision's copy) left four mutants of the base RTL that no run catches:
-  panel 7's staging total, the clear of the misaligned count, the reset of
-  the correlator's `take_1` and panel 2's `live` state.
+  within 300 cells can close (see the record). The rest of its sign-off and
+  its hand-off views are not done. The base's views were built and read back
+  from closure-9's layout, not yet from a layout of the changed flow.
+- Two mutants of other draws than sign-off's default (seed 3) survive as
+  equivalent: the reset of the correlator's `take_1` and an inversion of panel
+  2's `live` state change nothing at the ports (tb/README.md gives the
+  reasoning; the proofs of it were scratch runs and are not in the
+  repository). The other survivors of those draws are caught by the extended
+  `limits` run.
 - The reset X check sees a missing reset only on a flop that holds its own
   value (a flop reloaded every cycle from reset flops, such as `beam_valid`,
   is not seen).
@@ -148,7 +155,8 @@ are read from the PDK at run time.
 | `make eco-check-cells` | Cells added, moved, removed and resized against the base; fails over `ECO_CELL_LIMIT` (300) |
 | `make signoff` | The whole level from the sources: layout, four timing ECO rounds (variants `closure` to `closure4`, each with the parasitics that sign-off extracted from the one before), `signoff run signoff/mps.toml` on `closure4` and the own checks; fails if any of them fails |
 | `make own-checks` | The own checks on the final layout: reset X, scan shift, floorplan and pins, clock trees at each corner and mode, TopMetal2 |
-| `make views` | Hand-off views of the final layout in `build/views/` |
+| `make views` | Hand-off views of one revision in `MPS_VIEWS` (`build/views/` by default) |
+| `make views-check` | Reads each view back and writes `views_check.txt` beside the views; fails on any mismatch |
 | `make check-reset-x` | Four-state Icarus run of the RTL through both resets |
 | `make check-scan` | Shifts patterns through every scan chain of a netlist (`SCAN_DB=`) |
 

@@ -26,7 +26,7 @@ cell.
 | `+test=axi_reset` | `axi_aresetn` alone mid-traffic, during a pending apply, during a status read, and once with `scan_mode` high while a read response is stalled |
 | `+test=both_resets` | Both resets after random traffic, and in either `clk` cycle of one `axi_clk` cycle while an apply is taken |
 | `+test=axi` | Reset values, back-to-back transfers, stalls, address and data order, a second read or write presented while the first waits for its response, simultaneous read and write, unused addresses, strobes, read-only registers |
-| `+test=limits` | Clamped buffer delays, negative switch rounds, window 0, late phases, a trigger during solving, misaligned triggers, a pulse too short for a switch, every panel's range bit set and cleared at buffer delays of 256 and 255 rounds |
+| `+test=limits` | Clamped buffer delays, negative switch rounds, window 0 with `STATUS.missing` read again before the next pulse's window closes, late phases, a trigger during solving, misaligned triggers until their count saturates and a clear of it by a write to the low byte, a pulse too short for a switch, every panel's range bit set and cleared at buffer delays of 256 and 255 rounds, and a copy onto switches in rounds 0, 1 and 32, which the trigger decides from the staging set, with a burst offset of 150 |
 | `+test=valids` | Missing samples in and out of bursts, counted, the count cleared by writes, and 16,400 beats with every lane missing, so that the count saturates |
 | `+test=workload +seed=2` | The workload with other delays, phases and data |
 
@@ -93,3 +93,26 @@ a beam sample may be optional, each tied to a numbered choice: the outcome
 first observed must hold for every later check of that choice. Reads close to
 an internal event accept the value before or after it, with choice 0, which is
 not tied.
+
+## Surviving mutants
+
+Two mutants of the sign-off's draw with `--seed 3` change nothing at the ports,
+so no run can catch them and they stay as survivors.
+
+The first is the register `take_1` of the correlator without its reset (number
+28). It then loads `take_pair` at every `clk` edge. During a core reset
+`take_pair` is low, because every register it is made from is reset, and the
+internal core reset always spans at least one edge, since it comes from the
+synchronizer or, with `scan_mode` high, from the pin, which stays low for at
+least four cycles. From that edge on `take_1` equals the design's, and until it
+the registers that `take_1` feeds, `take_2` and the product registers, are held
+in reset.
+
+The second is the signal `live` of panel 2 in the correlator inverted (number
+110). Between the beats of the panel's slot, `armed` then toggles every cycle
+instead of holding its value, and an accepted trigger sets it. The trigger falls
+on phase 0, so in the next cycle, the panel's first beat, `live` is low as in
+the design. Two beats of slot 1 are four cycles apart, with three toggles
+between them, so `live` agrees with the design on every beat of the slot, which
+are the only cycles where it decides a visit or a take. The same inversion on a
+panel of slot 0 or slot 2 does change which beats the correlator takes.
