@@ -251,6 +251,16 @@ for completeness. Area is standard-cell area without macros.
      - 
      - 
      - 
+   * - closure-11
+     - ``b597464``
+     - ``make signoff`` from a clean clone; placement, tree, then global route stopped with 23 overflows (GRT-0116)
+     - +0.053 (tree)
+     - 0.00
+     - +0.050 (fast, tree)
+     - 23
+     - not routed
+     - 
+     - 
 
 Records
 -------
@@ -265,5 +275,5 @@ Records
 - First routed layout (route-5)
 - Timing ECO on the routed layout (eco-2, eco-4; sign-off runs closure-2 and closure-4)
 - Pipelined slot select and rotator products, and a whole ``make signoff`` (synth-6 to closure-9)
-- Timing from the tree stage, and a whole ``make signoff`` (cts-7 to closure-11)
+- Timing from the tree stage, and a whole ``make signoff`` (cts-7 to closure-12)
 - Hand-off views of the closure-9 layout (views-1)

@@ -1,4 +1,4 @@
-Timing from the tree stage, and a whole ``make signoff`` (runs cts-7 to closure-11)
+Timing from the tree stage, and a whole ``make signoff`` (runs cts-7 to closure-12)
 ===================================================================================
 
 Run closure-9 signed off a layout that four ECO rounds had reached on the
@@ -6,8 +6,8 @@ routed database. The base layout before them (closure-6) read -0.047 ns of
 setup slack after the tree and -1.152 ns once extracted. This record follows
 the worst endpoints of that base through the stages, gives the cause of each
 class of miss and the fix in the stage that causes it, and then the whole
-``make signoff`` of the changed flow from a clean clone (runs closure-10 and
-closure-11).
+``make signoff`` of the changed flow from a clean clone (runs closure-10 to
+closure-12).
 
 The analysis runs read the closure-6 base (RTL of ``efeb189``, which the
 flow rebuilds bit for bit: the floorplan database of a new clone had the same
@@ -201,6 +201,30 @@ placement, 11 minutes in, on the floorplan check::
 
 The registers had been released after global placement, and legalization
 moved them. They are now held in place (FIRM) for the whole flow (commit
-``b597464``). Run closure-11, the same from a clean clone of ``b597464``, had
-not finished when this record was last changed.
+``b597464``).
 
+Run closure-11, the same from a clean clone of ``b597464``, passed the
+floorplan check (read registers at most 33.2 um from their pins, write 33.7,
+address 42.6, control 38.6) and built the tree (setup WNS +0.053 ns at slow,
+hold +0.050 ns at fast, SRAM clock lead 1.222 ns). Global routing then
+stopped with 23 overflows, all at the west mouth of the east column's upper
+pin channel (x 1,678 to 1,706 um, y 475 to 598 um)::
+
+    Metal3          338633        152261           44.96%             3 /  0 / 13
+    Metal5          575972         91621           15.91%             2 /  0 /  6
+    Total          1646948        432921           26.29%             6 /  1 / 23
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+The east column stands against the core edge, so its channel has one mouth,
+and every net to the registers of SRAMs 3 and 7 passes it. Global routing was
+run again on closure-11's tree database with two changes. Region adjustments
+of 0.3 on Metal2 and Metal3 over the pin channels made the router count 63
+million Metal2 tracks and end with 274 overflows, so they were dropped. A
+Metal3 adjustment of 0.4 in place of 0.5 everywhere routed with no overflow
+(Metal3 at 42.0%), and the flow now uses it (commit ``d6f7d51``). Its global
+route read setup -1.073 ns (TNS -122.97 ns) at slow and hold -0.212 ns at
+fast; the worst endpoints were again ``delay_b`` registers behind the
+detour, then CORDIC and rotator paths, and the clk registers read 0.29 ns
+later than at the tree stage.
+
+Run closure-12 is the same from a clean clone of ``d6f7d51``.

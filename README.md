@@ -99,7 +99,7 @@ Open:
   registers are placed in front of its pins before global placement and held
   there, gated clock branches are balanced after the tree, and an ECO round
   that changes nothing keeps its routing (see the record of runs cts-7 to
-  closure-11). The changed flow has been judged at the tree stage and global
+  closure-12). The changed flow has been judged at the tree stage and global
   route (runs cts-7 and place-7) but has not yet finished a whole
   `make signoff`; the first attempt from a clean clone (closure-10) stopped
   after placement on the new SRAM register distance check, which led to
