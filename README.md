@@ -101,10 +101,11 @@ Open:
   that changes nothing keeps its routing (see the record of runs cts-7 to
   closure-12). The changed flow has been judged at the tree stage and global
   route (runs cts-7 and place-7) but has not yet finished a whole
-  `make signoff`; the first attempt from a clean clone (closure-10) stopped
-  after placement on the new SRAM register distance check, which led to
-  holding the registers in place. The figures in the table above are those
-  of closure-9, on the earlier flow.
+  `make signoff`: from clean clones, closure-10 stopped after placement on
+  the new SRAM register distance check (the registers are now held in
+  place), and closure-11 in global routing on 23 overflows at a pin-channel
+  mouth (Metal3 is now routed at 0.4). The figures in the table above are
+  those of closure-9, on the earlier flow.
 - On the earlier flow, the four-round `make signoff` never ran as one command
   from a clean checkout (closure-6 ran one round, rounds 2 to 4 followed one
   by one).
