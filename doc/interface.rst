@@ -184,13 +184,13 @@ Configuration and apply). Within each pulse, with ``W = MARKER_WINDOW``,
      - Channel ``c``'s new pending coefficients are in place
    * - ``S_p = max(0, BASE + OFFSET_p)``
      - Switch of panel ``p``
-   * - ``S_p + 1``, slot 0
+   * - ``S_p``, slot 3
      - ECO revision: panel ``p``'s blanking flag is loaded
 
 Each event happens only if its round is reached before the next accepted
 trigger. A pulse therefore needs at least ``max(S_p, R_s + 80) + 1`` rounds for
-every event to take place. The flag load is the exception: it follows every
-switch, also when the next trigger falls on its beat.
+every event to take place. The flag load is in the switch round, so it follows
+every switch.
 
 Correlation
 ~~~~~~~~~~~
@@ -323,17 +323,18 @@ With ``W`` and ``S_p`` of the switch's own pulse, the flag is loaded as:
      - Either
      - Clear
 
-The flag takes the missing state as it stands on the slot 0 beat of pulse
-round ``S_p + 1``, one round after the switch. That state is taken at window
-close and is cleared only after the beat of the next trigger, so a flag never
-takes the state of another pulse. This holds when the window closes in the
-switch round (``S_p = W``, set if missing) and when the next trigger falls on
-the beat of the load. A switch before window close, which only incoherent
-settings give, loads a clear flag, and its pulse is not blanked even if the
-panel turns out missing. With ``W = 0`` no marker is accepted, so every switch
-sets the flag. Coherent settings (``S_p >= R_s + 10p + 10``) always switch after
-window close, so exactly the pulses of a missing panel are blanked, each from
-its first sample to its last.
+The flag takes the missing state as it stands on the slot 3 beat of pulse round
+``S_p``, the last beat of the switch round. That state is taken at window close
+and is cleared only after the beat of the next trigger, which comes on the beat
+after the load at the earliest, so a flag never takes the state of another
+pulse. This holds also when the window closes in the switch round (``S_p = W``,
+set if missing), when the switch is on the trigger's beat (``S_p = 0``) and
+when the next trigger falls on the beat after the load. A switch before window
+close, which only incoherent settings give, loads a clear flag, and its pulse
+is not blanked even if the panel turns out missing. With ``W = 0`` no marker is
+accepted, so every switch sets the flag. Coherent settings
+(``S_p >= R_s + 10p + 10``) always switch after window close, so exactly the
+pulses of a missing panel are blanked, each from its first sample to its last.
 
 The flags are cleared by a core reset and are not reached by a register file
 reset. Because a panel contributes zero until its first switch after a core

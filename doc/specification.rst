@@ -636,46 +636,55 @@ Counted in cycles from the switch strobe (cycle 0):
    Slot  Panels  Last sample of    Marker sample   Flag load edge  New flag
                  previous pulse    of new pulse    ends cycle      used from
    ====  ======  ================  ==============  ==============  ==========
-   0     0, 1    0                 4               4               4
-   1     2, 3    1                 5               4               5
-   2     4, 5    2                 6               4               5
-   3     6, 7    3                 7               4               5
+   0     0, 1    0                 4               3               4
+   1     2, 3    1                 5               3               4
+   2     4, 5    2                 6               3               4
+   3     6, 7    3                 7               3               4
    ====  ======  ================  ==============  ==============  ==========
 
 A flag that changes at the edge that ends cycle ``e`` is used from cycle
 ``e + 1``, so it covers exactly the new pulse when ``e`` lies in ``s`` to
-``s + 3``. The switch strobe (``e = 0``) meets this for slot 0 only. Loaded on
-the switch strobe, the flag of a panel in slot 1 to 3 would blank the last
-sample of the pulse before the missing one and pass the last sample of the
-missing one. A copy of the switch strobe delayed by the slot would take twelve
-more flops.
+``s + 3``. Cycle 3, the last cycle of the switch round, is the only cycle that
+meets this for all four slots. The switch strobe (``e = 0``) meets it for slot
+0 only, and the bank load of the active coefficients (``e = 4``) for slots 1
+to 3 only.
 
-Every flag is therefore loaded at the edge that ends internal round
-``S_p + 1``, phase 0, by the strobe that loads the panel's active coefficients
-from the pending bank (the bank load of the panel's H channel, in rotator lane
-0 or 2). Slot 0 is masked in that very cycle, so the read select gates of
-panels 0 and 1 take the value being loaded, in the same way as the slot 0
-coefficients bypass their bank. The flag and the coefficients of a pulse thus
-take effect together at its marker sample.
+Every flag is therefore loaded at the edge that ends internal round ``S_p``,
+phase 3. The load enable is the AND of two register outputs. One is the
+panel's bank load request in the rotators (``load_due`` of the panel's H
+channel, in rotator lane 0 or 2), which the switch strobe sets and the bank
+load one round later clears. The other is bit 1 of ``accumulate_slot`` in
+pulse control, which is high in phase 3. The rotators hold the request anyway,
+so the load needs no flop of its own. The read select gate of every channel
+takes the flag straight from its flop, and the flag and the coefficients of a
+pulse take effect together at its marker sample.
+
+Loading the flags of panels 0 and 1 on their switch strobe would change the
+behaviour. Marker timing can change the missing bit at the edge that ends the
+switch cycle, at window close when ``S_p = W`` and at the trigger when
+``S_p = 0``. Such a flag would stay clear for a missing panel when ``S_p = W``,
+and with ``S_p = 0`` it would take the state of the previous pulse.
 
 Flag state
 ~~~~~~~~~~
 
 The flag takes the panel's missing bit of marker timing (``STATUS.missing``) as
-it stands in internal round ``S_p + 1``, phase 0. Marker timing loads that bit
-with the pulse's missing state at the edge that ends window close, in round
-``W``, phase 0 (the trigger cycle when ``W`` is 0), and clears it at the edge
-that ends the next trigger's cycle.
-The load cycle always follows the trigger of the switch's own pulse and never
-follows the next one, because it is at the latest the next trigger's own cycle.
-A switch in round ``W`` or later therefore loads the missing state of its own
-pulse, and a switch before round ``W`` loads a clear flag. Every coherent
-setting has ``S_p >= W + O + 74 + 10p``, so the pulse whose marker was missing
-is blanked from its marker sample to its last sample and nothing of the pulses
-on either side is.
+it stands in internal round ``S_p``, phase 3. Marker timing loads that bit with
+the pulse's missing state at the edge that ends window close, in round ``W``,
+phase 0 (the trigger cycle when ``W`` is 0), and clears it at the edge that
+ends the next trigger's cycle. Both edges end a phase 0 cycle, so the bit does
+not change from round ``S_p``, phase 1 to round ``S_p + 1``, phase 0. The load
+cycle follows the trigger of the switch's own pulse, also when ``S_p`` is zero.
+The next trigger can be accepted in round ``S_p + 1``, phase 0 at the earliest,
+after the load, so every switch loads its flag and no flag takes the state of
+the next pulse. A switch in round ``W`` or later therefore loads the missing
+state of its own pulse, and a switch before round ``W`` loads a clear flag.
+Every coherent setting has ``S_p >= W + O + 74 + 10p``, so the pulse whose
+marker was missing is blanked from its marker sample to its last sample and
+nothing of the pulses on either side is.
 
-A core reset clears the flags together with the rest of the lane select. A
-register file reset does not reach them.
+A core reset clears the flags together with the rest of the lane select and
+the load requests of the rotators. A register file reset does not reach them.
 
 Implementation
 ~~~~~~~~~~~~~~
@@ -688,13 +697,15 @@ Implementation
      - Design
    * - Blanking flags
      - Eight flops on the core reset, ``blank[p]`` in ``mps_lane_select``,
-       loaded from ``missing[p]`` when ``coefficient_load[p]`` is high
+       loaded from ``missing[p]`` when ``bank_due[p]`` and ``round_end`` are
+       both high
    * - Read select gates
-     - One per channel, ``channel_select & ~blank``, on the net into the
-       AND-OR. Channels 0 to 3 use the flop's next value.
+     - One per channel, ``channel_select & ~blank[p]``, on the net into the
+       AND-OR. Both inputs are flop outputs.
    * - New internal nets
-     - ``missing[7:0]`` from marker timing and ``coefficient_load[7:0]`` from
-       the bank loads of rotator lanes 0 and 2
+     - ``missing[7:0]`` from the missing flops of marker timing,
+       ``bank_due[7:0]`` from the ``load_due`` flops of rotator lanes 0 and 2,
+       and ``round_end`` from the ``accumulate_slot[1]`` flop of pulse control
    * - Unchanged
      - The ``select`` outputs to the rotators, the read registers, every clock
        gate, the register file and the ports
@@ -715,7 +726,8 @@ loads stay on the register.
    =====================  =====  ==========================================
    Cell                   Count  Use
    =====================  =====  ==========================================
-   ``sg13g2_dfrbpq_1``    8      Blanking flags
+   ``sg13g2_sdfrbpq_1``   8      Blanking flags
+   ``sg13g2_and2_1``      8      Load enable of each flag
    ``sg13g2_mux2_1``      8      Hold or load of each flag
    ``sg13g2_nor2b_1``     8      Read select gate of each panel
    =====================  =====  ==========================================
@@ -723,13 +735,15 @@ loads stay on the register.
 The netlist patch leaves the AND-OR of the base design as it is. A
 resynthesis of the patched RTL does not, because ABC folds each gate into the
 AND-OR of every data bit. In a plain yosys mapping to the typical library the
-lane select then grows from 555 to 835 cells, where the same mapping with the
-gated selects kept as nets adds 26.
+lane select then grows from 555 to 835 cells, where the same mapping with each
+read select gate instantiated as an ``sg13g2_nor2b_1`` adds 40.
 
-The bypass of panels 0 and 1 is a new path from the bank load strobe of
-rotator lanes 0 and 2, through one multiplexer and the read select gate, to
-the lane select register. It crosses from the logic field into the pin channels
-and must be timed with the patch.
+Every new path into the lane data registers starts at a flag or a read select
+register and passes one read select gate before the unchanged AND-OR. The
+gates of slots 1 to 3 already had this form in run eco-blanking-1 and kept at
+least 0.584 ns of setup slack at the slow corner. The load path of a flag runs
+from the rotators and pulse control in the logic field to the pin channels and
+has the whole cycle, because all of its inputs are register outputs.
 
 Sizes and budgets
 -----------------
