@@ -44,8 +44,8 @@ yet been made are marked as to come.
      - Serious
      - Each panel switches at round ``BASE + OFFSET_p`` of every pulse,
        whether or not its marker came. The missing state is held from window
-       close to the next trigger, and the drop-out flag loads from it one
-       round after the switch (see the row on the flag's load cycle).
+       close to the next trigger, and the drop-out flag loads from it at the
+       end of the switch round (see the row on the flag's load cycle).
      - ``+test=markers`` with a missing marker, a change of ``d_p`` and the
        first pulse after reset. ``+test=blanking`` of the ECO revision's
        bench checks that exactly the missing pulse is blanked.
@@ -164,8 +164,10 @@ yet been made are marked as to come.
        to 3 cycles after the strobe. It blanks that sample and lets the last
        sample of the missing pulse through.
      - Serious
-     - Each flag loads one round after the switch, with the panel's active
-       coefficients, and the slot-0 channels take the value being loaded.
+     - Each flag loads at the end of the switch round, the one edge that
+       follows the last sample of the previous pulse and precedes the marker
+       sample of the new one in every slot. The flag loads from register
+       outputs only, and every read select gate takes the flag from its flop.
        The specification's ECO section gives the timing.
      - ``+test=blanking`` and every other run of the ECO revision's bench,
        against the model in its ECO setting

@@ -179,10 +179,11 @@ Two revisions are delivered, the base block ``mps`` and the ECO revision
 ``mps_eco``. The ECO revision adds panel drop-out blanking. When a panel's
 marker has not arrived by the close of the marker window, both of its channels
 contribute zero to that pulse's beam sum. The panel's missing state is latched
-at window close, and its blanking flag beside the lane select takes it one
-round after the panel's switch, with the pulse's coefficients. The base revision
-ships without it because the choice between excluding a panel and degraded
-summing has not been made yet.
+at window close, and its blanking flag beside the lane select takes it in the
+last cycle of the panel's switch round, so that the flag and the pulse's
+coefficients take effect at the same sample. The base revision ships without it
+because the choice between excluding a panel and degraded summing has not been
+made yet.
 
 The ECO is a small change on the routed base block. Pins, macros, the clock
 tree and the base placement are frozen, so both revisions have the same
