@@ -116,8 +116,14 @@ Open:
   shift check, but the slot 0 bypass of panels 0 and 1 misses setup by
   2.188 ns at the slow corner on 109 lane data registers, which no patch
   within 300 cells can close (see the record). The rest of its sign-off and
-  its hand-off views are not done. The base's views were built and read back
-  from closure-9's layout, not yet from a layout of the changed flow.
+  its hand-off views are not done. The RTL patch now loads every flag at the
+  end of its switch round from register outputs, with no bypass, and passes
+  `make eco-lint`, the twelve bench runs and the design, bench, coverage and
+  mutant checks of `make eco-function`. It has not been laid out. The list of
+  new registers of the frozen check in `signoff/mps_eco.toml` still names the
+  flags as synthesis of the earlier patch named them, six of them after a net
+  that the revised patch no longer has. The base's views were built and read
+  back from closure-9's layout, not yet from a layout of the changed flow.
 - Two mutants of other draws than sign-off's default (seed 3) survive as
   equivalent: the reset of the correlator's `take_1` and an inversion of panel
   2's `live` state change nothing at the ports (tb/README.md gives the
