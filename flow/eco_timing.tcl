@@ -278,19 +278,28 @@ repair_timing -setup -setup_margin 0.1 -skip_buffer_removal -max_iterations 300 
 # (closure-4), a gap of 0.10 ns.
 repair_timing -hold -hold_margin 0.1 -verbose
 
-# only new and resized cells move
+# Only new and resized cells move. The SRAM registers are held FIRM, and repair may resize one
+# of them: such a register is legalized with the new cells and held again after, because a
+# wider FIRM register left overlapping its neighbour stopped the first ECO round of run
+# closure-12 (DPL-0033).
 set locked {}
+set held {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} continue
   lassign [dict get $before $name] master location status
-  if {$master eq [[$inst getMaster] getName] && $status eq "PLACED"} {
+  if {$status ni {PLACED FIRM}} continue
+  if {$status eq "FIRM"} { lappend held $inst }
+  if {$master eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
-    lappend locked $inst
+    lappend locked [list $inst $status]
+  } else {
+    $inst setPlacementStatus PLACED
   }
 }
 detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
+foreach entry $locked { [lindex $entry 0] setPlacementStatus [lindex $entry 1] }
+foreach inst $held { $inst setPlacementStatus FIRM }
 check_placement -verbose
 
 # nets whose pins changed or moved lose their wires
