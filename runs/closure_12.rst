@@ -189,6 +189,65 @@ matched extraction on the closure-6 base. These two figures were the reason to
 take the changed flow through a whole ``make signoff`` rather than to judge it
 at global route.
 
+Setup paths of the clean base before the ECO
+--------------------------------------------
+
+The routed base of closure-12, read with sign-off's extracted parasitics at
+the slow corner before any ECO round, against the closure-6 base:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed base, extracted
+     - closure-6
+     - closure-12
+   * - Setup WNS, TNS at slow
+     - -1.152 ns, -15.72 ns
+     - -1.230 ns, -11.99 ns
+   * - Hold WNS at slow, fast
+     - -0.228 ns, -0.091 ns
+     - -0.010 ns, +0.001 ns
+   * - Mean register arrival clk, axi_clk
+     - 2.934 ns, 3.283 ns
+     - 3.164 ns, 3.211 ns
+   * - SRAM pins buffered across their macro by the ECO
+     - 126 outputs, 121 inputs
+     - 0 outputs, 28 inputs
+
+The 60 worst endpoints fall into four groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Worst
+     - Cause
+   * - ``marker_timing.delay_b`` and ``delay_range`` from the base delay and
+       offset registers
+     - -1.230 ns
+     - Wire: the registers sit in a pin channel near the address logic they
+       feed, and the last net before them goes round an SRAM row (116 to
+       164 fF). Ripple carries: 20 to 34 stages through the delay sums.
+   * - SRAM address and enable registers from ``ingress.trigger`` and
+       ``pulse_control.phase``
+     - -0.548 ns
+     - Fanout and wire: one register drives all 16 buffers across the SRAM
+       field (184 to 214 fF on a net).
+   * - Correlator accumulators from ``accumulate_slot``
+     - -0.183 ns
+     - Ripple carries (30 to 42 stages) and skew: the capturing registers
+       are clocked 0.2 to 0.4 ns before the launching ones.
+   * - Rotator products and the beam sum
+     - -0.172 ns
+     - Ripple carries (26 to 35 stages) and the same skew.
+
+Skew appears on almost every one of these paths as a launch clock 0.2 to
+0.4 ns later than the capture clock, although the two trees' means now
+agree. The clk registers spread 0.415 ns after the tree of closure-12 (0.320
+ns in place-7); the branch balance found only one early branch there, so the
+spread is now within the ungated part of the tree. It remains the largest
+single part left to the ECO rounds, with the detours into the pin channels.
+
 The whole run from a clean clone
 --------------------------------
 
