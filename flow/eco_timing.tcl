@@ -268,6 +268,15 @@ foreach bterm [$block getBTerms] {
 }
 puts "eco: $port_buffers ports buffered"
 
+# The SRAM registers keep their size as well as their place: an upsized one moved 9 um in
+# legalization and ended 51.9 um from its pin (closure-12, first round).
+set sized {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend sized $inst
+  }
+}
 repair_design -verbose
 # Buffer removal would take the port buffers too (closure-4: 7 scan ports left without one), and
 # the margin allows for the nets that repair estimates from placement (closure-4: -0.068 ns
@@ -277,6 +286,7 @@ repair_timing -setup -setup_margin 0.1 -skip_buffer_removal -max_iterations 300 
 # extraction: with 0.03 ns, five scan paths that repair saw as met read -0.071 ns at sign-off
 # (closure-4), a gap of 0.10 ns.
 repair_timing -hold -hold_margin 0.1 -verbose
+foreach inst $sized { $inst setDoNotTouch 0 }
 
 # Only new and resized cells move. The SRAM registers are held FIRM, and repair may resize one
 # of them: such a register is legalized with the new cells and held again after, because a
