@@ -286,4 +286,67 @@ fast; the worst endpoints were again ``delay_b`` registers behind the
 detour, then CORDIC and rotator paths, and the clk registers read 0.29 ns
 later than at the tree stage.
 
-Run closure-12 is the same from a clean clone of ``d6f7d51``.
+Run closure-12 is the same from a clean clone of ``d6f7d51`` beside the
+locked limits, at 8 threads (12 for detailed routing and the ECO).
+
+============================  ==========  ==================================================
+Stage                         Time        Result
+============================  ==========  ==================================================
+synthesis to placement        about 13    floorplan check passes, SRAM registers within
+                                          42.6 um of their pins
+clock tree                    about 10    as closure-11
+global route                  about 8     0 overflow
+detailed route, final         about 60    0 router violations after the antenna rounds
+parasitics of the base        2           (``--only parasitics``)
+timing ECO, round 1           stopped     ``DPL-0033``: repair upsized a FIRM SRAM address
+                                          register, which then overlapped its neighbour
+============================  ==========  ==================================================
+
+The ECO now legalizes a resized FIRM register with the new cells and holds it
+again (commit ``ead47a2``). That change touches only the ECO script, so the
+clone was brought to ``ead47a2`` and ``make signoff`` run again in it: every
+stage before the ECO was up to date and was not run again (only the GDS merge
+was redone), and the four ECO rounds, the sign-off run and the own checks
+followed.
+
+The first round's lines::
+
+    before slow  setup WNS  -1.230 ns  TNS   -11.99 ns  hold WNS  -0.010 ns  TNS    -0.01 ns
+    eco: 8 clock sinks on upper-level nets buffered
+    eco: mean arrival clk 3.164 ns, axi_clk 3.211 ns (slow)
+    eco: 0 clock root trim cells
+    eco: 0 SRAM outputs and 28 SRAM inputs buffered across their macro
+    eco: 50 drivers near their slew or load limit: 40 upsized, 10 buffered
+    eco: 5 of 130 clock gates delayed
+    eco: 492 cells added, 1371 nets rerouted
+    repair slow  setup WNS  -0.119 ns  TNS    -0.12 ns  hold WNS   0.266 ns  TNS     0.00 ns
+
+The first round took about 45 minutes, most of it in three antenna rounds of
+detailed routing. Because the rounds take that long, the whole sign-off run
+was also made on the first round's layout, beside the later rounds
+(``signoff run signoff/mps.toml -D variant=closure``, 57 minutes, DRC 56 of
+them), and the own checks on it:
+
+- SIGNOFF FAIL, 28 checks pass, ``lock`` among them. Failed: ``slack`` and
+  ``record`` (the same setup figure)::
+
+      fail setup/func/slow_1p08V_125C: -0.60448 ns (at least 0),
+          regs.cfg_base_delay[1]$_DFF_PN0_/Q to marker_timing.delay_b[18]$_DFFE_PN0P_/D;
+          4 of 14644 endpoints miss, by 0.8051 ns in all
+
+  The ECO had estimated -0.119 ns. The path ends at a ``delay_b`` register
+  behind the detour round an SRAM row, and its rerouted net took the detour
+  again. Hold +0.082 ns at fast, electrical, DRC (0), LVS, antenna, IR drop
+  (0.198%, 2.38 mV), power (98.5 mW) and every other check passed. Clock skew
+  0.512 ns, port skew 0.267 ns, 56,228 placed cells.
+- Own checks: reset X, scan shift through all six chains (6,910 scan cells),
+  clock trees at slow and fast in both modes (means 0.021 ns apart at slow,
+  SRAM lead 1.314 ns) and TopMetal2 pass. The floorplan check fails on one
+  register: ``gen_buffer[5].buffer.address[1]`` is 51.9 um from its pin, the
+  one that the first round upsized and legalized 9 um away. The ECO now keeps
+  the SRAM registers at their size during repair (commit after ``ead47a2``),
+  which the rounds of this run do not have.
+
+The second round's extraction read setup -0.073 ns on one endpoint (hold
++0.261 ns at slow, +0.099 ns at fast), and the third round added 4 cells on
+16 nets.

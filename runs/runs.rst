@@ -261,6 +261,16 @@ for completeness. Area is standard-cell area without macros.
      - not routed
      - 
      - 
+   * - closure-12
+     - ``d6f7d51``, ECO of ``ead47a2``
+     - ``make signoff`` from a clean clone; base routed, first ECO round; whole sign-off run on it (FAIL: slack), own checks
+     - -1.230 (base, extracted); -0.604 (round 1, extracted)
+     - -11.99; -0.81
+     - +0.082 (fast, round 1)
+     - 0
+     - 0
+     - 56,228
+     - 971,363
 
 Records
 -------

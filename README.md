@@ -97,15 +97,20 @@ Open:
 - The flow changed after closure-9, at the stages where the base's misses
   arose: clock wires are estimated on Metal4 at the tree stage, each SRAM's
   registers are placed in front of its pins before global placement and held
-  there, gated clock branches are balanced after the tree, and an ECO round
-  that changes nothing keeps its routing (see the record of runs cts-7 to
-  closure-12). The changed flow has been judged at the tree stage and global
-  route (runs cts-7 and place-7) but has not yet finished a whole
-  `make signoff`: from clean clones, closure-10 stopped after placement on
-  the new SRAM register distance check (the registers are now held in
-  place), and closure-11 in global routing on 23 overflows at a pin-channel
-  mouth (Metal3 is now routed at 0.4). The figures in the table above are
-  those of closure-9, on the earlier flow.
+  there, gated clock branches are balanced after the tree, Metal3 is routed
+  globally at 0.4, and an ECO round that changes nothing keeps its routing
+  (record of runs cts-7 to closure-12). From a clean clone of `d6f7d51`
+  (run closure-12), the routed base read -1.230 ns extracted, against
+  -1.152 ns on the earlier flow, with TNS -11.99 against -15.72 ns, hold met
+  within 0.01 ns, and the two clock trees 0.05 ns apart where they had been
+  0.35 ns apart. The worst paths still end at `delay_b` registers in a pin
+  channel behind a detour round an SRAM row. The whole sign-off run on the
+  first ECO round's layout reads SIGNOFF FAIL: 28 checks pass (lock, DRC,
+  LVS, electrical, hold, IR drop 0.198%), setup misses by 0.604 ns on 4
+  endpoints of that group. Its own checks pass but for one SRAM address
+  register at 51.9 um from its pin (bar 50 um), which the ECO had resized;
+  the ECO now keeps those registers at their size. The figures in the table
+  above are those of closure-9, on the earlier flow.
 - On the earlier flow, the four-round `make signoff` never ran as one command
   from a clean checkout (closure-6 ran one round, rounds 2 to 4 followed one
   by one).
