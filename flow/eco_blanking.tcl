@@ -191,14 +191,14 @@ foreach inst [$block getInsts] {
 }
 
 set_routing_layers -signal Metal1-Metal5
+# adjustments as in the flow's global route
 set_global_routing_layer_adjustment Metal1-Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal3 0.4
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_route -start_incremental
 
 # flag registers, named as in the patched netlist, each on the scan twin of its flop
 set added {}
-set serial 0
 proc new_inst {master name} {
   set inst [odb::dbInst_create $::block [$::db findMaster $master] [db_name $name]]
   if {$inst eq "NULL"} { error "eco: cannot create $name" }
@@ -218,39 +218,60 @@ foreach cell $new_registers {
   set mapped($patch_pin($cell,Q)) $flag_net($cell)
 }
 
-# fan-in cones, copied gate for gate down to mapped nets; buffers are left out
-proc copy_cone {net owner} {
+# Load of each flag. Synthesis maps the RTL's hold-or-load as four gates; the patch builds it as
+# the specification lists it, an and2 of the load enables and a mux2 of flag and missing bit. The
+# inputs are the register outputs that the patched netlist's cone starts from.
+proc cone_leaves {net owner} {
   set root [patch_root $net]
-  if {[info exists ::mapped($root)]} { return $::mapped($root) }
+  if {[info exists ::mapped($root)]} { return [list $root] }
   if {![info exists ::patch_driver($root)]} { error "eco: $root in the cone of $owner has no driver" }
   set cell [lindex $::patch_driver($root) 0]
-  set master $::patch_master($cell)
-  if {[sequential $master]} { error "eco: register $cell in the cone of $owner is not in the database" }
-  if {[incr ::cone_size($owner)] > 16} { error "eco: the cone of $owner exceeds 16 gates" }
-  set inst [new_inst $master eco_blank_[incr ::serial]]
-  set output [new_net eco_blank_${::serial}_net]
-  set ::mapped($root) $output
-  lappend ::cone($owner) $inst
+  if {[sequential $::patch_master($cell)]} { error "eco: register $cell in the cone of $owner is not in the database" }
+  dict set ::cone_gates($owner) $cell 1
+  if {[dict size $::cone_gates($owner)] > 16} { error "eco: the cone of $owner exceeds 16 gates" }
+  set found {}
   foreach {pin pin_net} $::patch_cells($cell) {
-    if {[direction $master $pin] eq "OUTPUT"} {
-      [$inst findITerm $pin] connect $output
-    } else {
-      [$inst findITerm $pin] connect [copy_cone $pin_net $owner]
-    }
+    if {[direction $::patch_master($cell) $pin] ne "OUTPUT"} { set found [concat $found [cone_leaves $pin_net $owner]] }
   }
-  return $output
+  lsort -unique $found
 }
 foreach cell $new_registers {
-  set cone($cell) {}
-  set cone_size($cell) 0
-  [$flag($cell) findITerm D] connect [copy_cone $patch_pin($cell,D) $cell]
-  puts "eco: $cell cone: [lmap inst $cone($cell) {[$inst getMaster] getName}]"
+  regexp {blank\[(\d+)\]} $patch_pin($cell,Q) -> panel
+  set expected [dict create \
+    $cell hold \
+    "marker_timing.missing\[$panel\]" missing \
+    "gen_rotator\[[expr {2 * ($panel % 2)}]\].rotator.gen_bank\[[expr {$panel / 2}]\].load_due" bank_due \
+    "pulse_control.accumulate_slot\[1\]" round_end]
+  set cone_gates($cell) {}
+  set role {}
+  foreach leaf [cone_leaves $patch_pin($cell,D) $cell] {
+    set register [lindex $patch_driver($leaf) 0]
+    set name [regsub {\$_\w+$} $register ""]
+    if {$register eq $cell} { set name $cell }
+    if {![dict exists $expected $name]} { error "eco: $register in the cone of $cell is not one of [dict keys $expected]" }
+    dict set role [dict get $expected $name] $mapped($leaf)
+  }
+  if {[dict size $role] != 4} { error "eco: the cone of $cell starts from [dict size $role] of its 4 registers" }
+  set enable [new_inst sg13g2_and2_1 eco_blank_enable_$panel]
+  set enable_net [new_net eco_blank_enable_${panel}_net]
+  [$enable findITerm A] connect [dict get $role bank_due]
+  [$enable findITerm B] connect [dict get $role round_end]
+  [$enable findITerm X] connect $enable_net
+  set load [new_inst sg13g2_mux2_1 eco_blank_load_$panel]
+  set load_net [new_net eco_blank_load_${panel}_net]
+  [$load findITerm A0] connect $flag_net($cell)
+  [$load findITerm A1] connect [dict get $role missing]
+  [$load findITerm S] connect $enable_net
+  [$load findITerm X] connect $load_net
+  [$flag($cell) findITerm D] connect $load_net
+  set cone($cell) [list $enable $load]
+  puts "eco: $cell loads [[dict get $role missing] getName] when [[dict get $role bank_due] getName]\
+    and [[dict get $role round_end] getName] (synthesis: [dict size $cone_gates($cell)] gates)"
 }
 
-# Read select gates. Synthesis folds each gate into the AND-OR of every data bit, so the gate is
-# the RTL's select & ~flag as one nor2b on the read select net, and the select's loads that reach
-# only the panel's lane data move to its output. A flag whose next value the patched netlist uses
-# beyond the flag (slot 0) gates with that value.
+# Read select gates. The base netlist's AND-OR takes the read select net directly, so the gate is
+# the RTL's select & ~flag as one nor2b on that net, and the select's loads that reach only the
+# panel's lane data move to its output. The rotator loads stay on the register.
 proc reach_db {iterm} {
   set inst [$iterm getInst]
   set master [[$inst getMaster] getName]
@@ -312,11 +333,10 @@ proc logic_loads {net} {
 set lost_loads {}
 foreach cell $new_registers {
   if {![regexp {blank\[(\d+)\]} $patch_pin($cell,Q) -> panel]} { error "eco: $cell is not a panel flag" }
-  set bypass 0
+  # every gate takes the flag from its flop
   foreach load [logic_loads [patch_root $patch_pin($cell,D)]] {
-    if {[lindex $load 0] ne $cell} { set bypass 1 }
+    if {[lindex $load 0] ne $cell} { error "eco: the patched netlist uses the next value of $cell beyond the flag" }
   }
-  set blank_net [expr {$bypass ? [[$flag($cell) findITerm D] getNet] : $flag_net($cell)}]
   set targets {}
   foreach name $reach($cell) { dict set targets $name 1 }
 
@@ -336,7 +356,7 @@ foreach cell $new_registers {
     if {![llength $moved]} continue
     set gate [new_inst sg13g2_nor2b_1 eco_blank_gate_${panel}_[llength $gates($cell)]]
     set gated [new_net [$gate getName]_net]
-    [$gate findITerm A] connect $blank_net
+    [$gate findITerm A] connect $flag_net($cell)
     [$gate findITerm B_N] connect $select
     [$gate findITerm Y] connect $gated
     foreach load $moved {
@@ -346,7 +366,7 @@ foreach cell $new_registers {
       set covered [concat $covered [reach_db $load]]
     }
     lappend gates($cell) [list $gate $moved]
-    puts "eco: panel $panel: [llength $moved] loads of [$select getName] move to [$gate getName], flag [expr {$bypass ? "next value" : "output"}]"
+    puts "eco: panel $panel: [llength $moved] loads of [$select getName] move to [$gate getName]"
   }
   set covered [lsort -unique $covered]
   if {$covered ne [lsort $reach($cell)]} {

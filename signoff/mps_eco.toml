@@ -37,14 +37,14 @@ gds = "$flow/results/ihp-sg13g2/mps/$variant/6_final.gds"
 start = "$flow/results/ihp-sg13g2/mps/$base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = [
-  "lane_select.blank[0]$_DFF_PN0_",
-  "lane_select.blank[1]$_DFF_PN0_",
-  "lane_select.gen_channel[4].channel_blank$_DFFE_PN0P_",
-  "lane_select.gen_channel[6].channel_blank$_DFFE_PN0P_",
-  "lane_select.gen_channel[8].channel_blank$_DFFE_PN0P_",
-  "lane_select.gen_channel[10].channel_blank$_DFFE_PN0P_",
-  "lane_select.gen_channel[12].channel_blank$_DFFE_PN0P_",
-  "lane_select.gen_channel[14].channel_blank$_DFFE_PN0P_",
+  "lane_select.blank[0]$_DFFE_PN0P_",
+  "lane_select.blank[1]$_DFFE_PN0P_",
+  "lane_select.blank[2]$_DFFE_PN0P_",
+  "lane_select.blank[3]$_DFFE_PN0P_",
+  "lane_select.blank[4]$_DFFE_PN0P_",
+  "lane_select.blank[5]$_DFFE_PN0P_",
+  "lane_select.blank[6]$_DFFE_PN0P_",
+  "lane_select.blank[7]$_DFFE_PN0P_",
 ]
 reason = "the eight blanking flags of panels 0 to 7 are the revision's new registers, named as synthesis of the patched sources names them, and each joins an existing clock leaf of the lane select as a new sink; no clock cell moves or changes"
 
