@@ -438,7 +438,7 @@ dict for {net loads} $far {
   incr index
 }
 
-# clock leaves of the lane select on clk
+# clock leaves of registers on clk
 proc sinks {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -461,14 +461,12 @@ foreach net [$block getNets] {
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || ![buffer [[[$driver getInst] getMaster] getName]]} continue
   set leaf 1
-  set lane_select 0
   foreach sink [sinks $net] {
     if {[[$sink getMTerm] getName] ne "CLK" || ![sequential [[[$sink getInst] getMaster] getName]]} { set leaf 0 }
-    if {[string match lane_select.* [[$sink getInst] getName]]} { set lane_select 1 }
   }
-  if {$leaf && $lane_select && [db_root $net] eq $clock_port} { lappend leaves $net }
+  if {$leaf && [db_root $net] eq $clock_port} { lappend leaves $net }
 }
-puts "eco: [llength $leaves] clock leaves of the lane select on clk"
+puts "eco: [llength $leaves] clock leaves of registers on clk"
 
 proc distance {inst point} {
   set location [$inst getLocation]
@@ -497,34 +495,27 @@ proc branch {root point} {
   lindex $best 1
 }
 
-# Each flag joins the nearest such leaf, and its scan chain after a register of that leaf whose
-# output runs straight to the next scan input; the flag takes over that scan input.
+# Each flag joins its scan chain after the nearest scan register on such a leaf with room whose
+# output runs straight to the next scan input, and that register's leaf. The flag takes over the
+# scan input. The scan wire loads the register's output net: a register of the lane select
+# 324 um away, lane_data[52], lost 0.41 ns on its rotator path at the slow corner.
 set predecessors {}
 foreach cell $new_registers {
-  set ranked {}
+  set chosen ""
   foreach net $leaves {
     if {[fanout $net] >= 8} continue
-    set nearest [lindex [lsort -integer [lmap sink [sinks $net] {distance [$sink getInst] $target($cell)}]] 0]
-    lappend ranked [list $nearest $net]
-  }
-  set chosen ""
-  foreach item [lsort -integer -index 0 $ranked] {
-    set net [lindex $item 1]
-    foreach sink [lsort -command {apply {{first second} {
-      expr {[distance [$first getInst] $::target($::cell)] - [distance [$second getInst] $::target($::cell)]}
-    }}} [sinks $net]] {
+    foreach sink [sinks $net] {
       set register [$sink getInst]
-      if {[dict exists $predecessors [$register getName]] || [$register findITerm SCE] eq "NULL"} continue
-      set output [[$register findITerm Q] getNet]
-      foreach load [$output getITerms] {
-        if {[[$load getMTerm] getName] eq "SCD"} { set chosen [list $net $register $load] }
+      if {[dict exists $predecessors [$register getName]] || [$register findITerm SCD] eq "NULL"} continue
+      set gap [distance $register $target($cell)]
+      if {$chosen ne "" && $gap >= [lindex $chosen 0]} continue
+      foreach load [[[$register findITerm Q] getNet] getITerms] {
+        if {[[$load getMTerm] getName] eq "SCD"} { set chosen [list $gap $net $register $load] }
       }
-      if {$chosen ne ""} break
     }
-    if {$chosen ne ""} break
   }
   if {$chosen eq ""} { error "eco: no clock leaf with room and a scan link near $cell" }
-  lassign $chosen leaf register next_scan
+  lassign [lrange $chosen 1 end] leaf register next_scan
   dict set predecessors [$register getName] 1
 
   if {$mapped([patch_root $patch_pin($cell,CLK)]) ne $clock_port} { error "eco: $cell is not clocked by clk" }
@@ -537,7 +528,8 @@ foreach cell $new_registers {
   $next_scan disconnect
   $next_scan connect $flag_net($cell)
   lappend lost_loads [[$register findITerm Q] getNet]
-  puts "eco: [$flag($cell) getName] on [$leaf getName] ([fanout $leaf] sinks), reset [$reset getName], scan after [$register getName] before [[$next_scan getInst] getName]"
+  puts "eco: [$flag($cell) getName] on [$leaf getName] ([fanout $leaf] sinks), reset [$reset getName], scan after [$register getName]\
+    ([micron [distance $register $target($cell)]] um) before [[$next_scan getInst] getName]"
 }
 
 # Sweep. A net left without loads loses its driver, back through the logic that fed only it.
