@@ -1,5 +1,5 @@
-Blanking ECO on the routed base (run eco-blanking-1)
-====================================================
+Blanking ECO on the routed base (runs eco-blanking-1 and eco-blanking-2)
+========================================================================
 
 The ECO revision's panel drop-out blanking was applied as a netlist patch to
 the signed-off closure-4 database (RTL of ``efeb189``), without a new
@@ -140,3 +140,151 @@ netlist, and the lock check of the ECO configuration, which has no locked
 limits file of its own name. The global route adjustments in the script are
 those of the timing ECO (Metal3 at 0.5), while the flow now routes with
 Metal3 at 0.4. A base built by the changed flow has not been patched yet.
+
+Revised patch (run eco-blanking-2)
+----------------------------------
+
+The revised RTL patch loads every flag at the edge that ends round ``S_p``,
+phase 3, from register outputs only, and every read select gate takes the
+flag from its flop. ``make eco-synth`` synthesized the patched sources again,
+and ``make eco-blanking`` ran on the same base as eco-blanking-1, flow variant
+``closure4`` of the ``efeb189`` build, linked read only into ``build/``. The
+session used four threads and took 48 minutes, the final report and GDS 5
+more, and sign-off's extraction another 5.
+
+Synthesis now names all eight flags ``lane_select.blank[p]$_DFFE_PN0P_``, and
+the frozen check's exceptions in ``signoff/mps_eco.toml`` list those names.
+It maps each flag's hold or load as an inverter, two ``nand2`` and an
+``o21ai``. The script no longer copies that cone. It checks that the cone
+starts from exactly four registers, the flag, marker timing's
+``missing[p]``, the ``load_due`` of bank ``p / 2`` in rotator lane 0 or 2, and
+``accumulate_slot[1]`` of pulse control. From these it builds the
+specification's ``and2_1`` and ``mux2_1``. It stops if the patched netlist
+uses a flag's next value anywhere but in the flag, so the slot 0 bypass of
+eco-blanking-1 is gone. The read select gate stays one ``nor2b_1`` per panel
+on the read select register, because the base's AND-OR takes that net
+directly. Global routing in the script now uses Metal3 at 0.4, as the flow
+does.
+
+::
+
+    eco: 8 new registers: {lane_select.blank[0]$_DFFE_PN0P_} {lane_select.blank[1]$_DFFE_PN0P_} ...
+    eco: lane_select.blank[0]$_DFFE_PN0P_ loads marker_timing.missing\[0\] when gen_rotator\[0\].rotator.gen_bank\[0\].load_due and accumulate_slot\[1\] (synthesis: 4 gates)
+    eco: panel 0: 1 loads of lane_select.gen_channel\[0\].channel_select move to eco_blank_gate_0_0
+    eco: eco_blank_buffer_1 drives 8 loads of accumulate_slot\[1\]
+    eco: 54 cells added, 0 removed
+
+The patch is the 32 cells of the specification's table and 22 ``buf_4``.
+Seventeen of the buffers carry ``missing``, ``load_due`` and
+``accumulate_slot[1]`` from the logic field to the flags, and five carry read
+selects to their gates.
+
+The first try missed setup on a path of the base
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every new path met timing in the first try, by at least 0.688 ns for setup
+at the slow corner and 0.196 ns for hold. The block did not. Slow setup WNS
+was -0.017 ns on one endpoint, from ``lane_select.lane_data[52]`` to
+``gen_rotator[1].rotator.high_ic[20]``, which had 0.394 ns of slack in the
+base. The script had put flag 0 on a clock leaf of the lane select and into
+the scan chain after ``lane_data[52]``, 324 um away. The scan wire to the
+flag doubled the load on that register's output, which drives the rotator::
+
+    base  7  0.06  0.36  0.56  4.07 ^ lane_select.lane_data[52]$_DFF_PN0_/Q
+    try   7  0.12  0.75  0.86  4.40 ^ lane_select.lane_data[52]$_DFF_PN0_/Q
+
+``lane_data[54]``, the link of flag 4, lost 0.41 ns in the same way (0.606 to
+0.194 ns). Eco-blanking-1 used the same links, and its bypass miss hid this
+cost. Each flag now joins the chain after the nearest scan register on any
+leaf of ``clk`` with room, and takes that register's leaf. The links are now
+SRAM address registers in the pin channels, 3 to 168 um from the flags, or
+the flag before. Those address registers keep at least 2.6 ns of setup
+slack.
+
+Results
+-------
+
+The first detailed route went from 1,218 violations through 543, 537 and 3 to
+none in 17.5 minutes. Check_antennas found 10 nets. Repair inserted 16
+diodes, and the second route (406, 33, 14, none) and its antenna check ended
+clean.
+
+=======================================  =========  ==============  =========  ==============
+Figure                                   closure4   eco-blanking-1  first try  eco-blanking-2
+=======================================  =========  ==============  =========  ==============
+Cells added (own count, with diodes)     -          63              66         70
+Cells added (sign-off ``frozen``)        -          52              not run    54
+Cells moved, removed, resized            -          0, 0, 0         0, 0, 0    0, 0, 0
+Nets rerouted (sign-off ``frozen``)      -          247             not run    259
+Router violations after the last pass    -          0               0          0
+Setup WNS slow (ns)                      0.024      -2.188          -0.017     0.005
+Setup TNS slow (ns)                      0.00       -121.81         -0.02      0.00
+Worst new path, setup slow (ns)          -          -2.188          0.688      0.787
+Hold WNS slow (ns)                       0.287      0.290           0.289      0.289
+Setup WNS fast (ns)                      3.295      3.293           3.295      3.294
+Hold WNS fast (ns)                       0.100      0.099           0.100      0.100
+Worst new path, hold (ns)                -          0.26            0.196      0.189
+=======================================  =========  ==============  =========  ==============
+
+Slack is from ``flow/eco_report.tcl`` on sign-off's extracted parasitics of
+each layout::
+
+    slow  setup WNS   0.005 ns  TNS      0.00 ns  hold WNS   0.289 ns  TNS      0.00 ns
+    fast  setup WNS   3.294 ns  TNS      0.00 ns  hold WNS   0.100 ns  TNS      0.00 ns
+    new eco_blank_gate_6_0/Y                                           setup   0.787 ns  hold   0.502 ns
+    new lane_select.blank[1]$_DFFE_PN0P_/Q                             setup   1.919 ns  hold   0.189 ns
+
+The worst new path runs from the read select register of panel 6 through the
+script's buffer and the gate into the base's AND-OR. Its ``nand4_1`` takes
+1.71 ns on its 0.12 pF wire, as in eco-blanking-1. The flag load paths keep
+at least 4.7 ns of setup slack.
+
+The block's worst endpoint is the base's own,
+``gen_rotator[3].rotator.low_qs[18]``, at 0.005 ns instead of 0.024 ns. No
+cell of that path changed, and no wire of its data path. Four of its clock
+nets differ by less than 1 um after the router's repairs. The extraction
+couples new wires to the path. ``eco_blank_buffer_16_net``, which carries
+``missing[7]`` across the rotator field, adds about 1 fF to the output of
+``_094773_``, whose delay grows by 0.01 ns. The buffer on
+``accumulate_slot[1]`` costs that register's paths 0.04 ns (0.111 to
+0.073 ns).
+
+Sign-off and own checks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/mps_eco.toml --only equiv,structure,frozen`` passed from
+the repository's root. Equiv took 74 s, with scan held off. Frozen found no
+change to ports, pins, pin order, outline, clock tree or placement beyond the
+eight listed flags, and no listed name without a change. ``make check-scan``
+on the ECO database shifted 4,005 bits through each of the six chains
+(PASS), with all 6,918 scan cells in a chain. The chain lengths are now 345,
+1,313, 1,313, 1,315, 1,319 and 1,313, so chains 3 and 4 are longer than in
+the base by two and six. ``check_eco_cells.py`` passed at the limit of 300.
+
+``signoff run signoff/mps_eco.toml --only parasitics,slack`` agreed with the
+report::
+
+    PASS  slack        42 of 42 items passed, 385 s
+    figures: period_ns=7.27 setup_slack_ns=0.004599 hold_slack_ns=0.099535
+
+The own clock check (``make check-final-clock`` with the ECO's database and
+parasitics) passed at both corners in both modes. Two flags join each of
+four leaves of SRAM address registers in the pin channels, and two of those
+leaves now carry eight sinks, the limit. The flags of panels 5 and 7 are the
+latest ``clk`` sinks, at 3.581 ns at the slow corner against 3.561 ns in the
+base, so the skew of ``clk`` grows from 0.376 to 0.395 ns (fast 0.187 to
+0.197 ns). The mean arrivals of ``clk`` and ``axi_clk`` are 0.099 ns apart at
+the slow corner (0.098 ns in the base), against a bar of 0.1 ns. The SRAM
+clock lead is 1.367 ns (1.368 ns in the base).
+
+Not run or not checked: the rest of sign-off (routing, antenna, electrical,
+clocks, DRC, LVS, power, gate simulation, crossings, goals), the bench on the
+final netlist, the lock check of the ECO configuration, and the own floorplan
+and TopMetal2 checks on the ECO's layout. The block's setup margin at the slow
+corner is now 0.005 ns and the clock balance margin 0.001 ns, so any further
+change near the rotators or the clock tree can break either. As in
+eco-blanking-1, the flags sit beside the gates' loads, not all in the band of
+their panel's SRAMs as the specification's Implementation section has them.
+The script finds the registers that load each flag by name. The mux itself is
+proved only by sign-off's equiv run. A base built by the changed flow has not
+been patched yet.
