@@ -261,6 +261,16 @@ for completeness. Area is standard-cell area without macros.
      - not routed
      - 
      - 
+   * - eco-blanking-2
+     - ``d5616bd``
+     - blanking ECO (revised patch) on the routed closure4 variant of ``efeb189``; sign-off equiv, structure, frozen, parasitics and slack, own scan and clock checks
+     - +0.005 (extracted)
+     - 0.00
+     - +0.100 (fast)
+     - 
+     - 0 (router)
+     - 56,425
+     - 
 
 Records
 -------
@@ -277,3 +287,4 @@ Records
 - Pipelined slot select and rotator products, and a whole ``make signoff`` (synth-6 to closure-9)
 - Timing from the tree stage, and a whole ``make signoff`` (cts-7 to closure-12)
 - Hand-off views of the closure-9 layout (views-1)
+- Blanking ECO on the routed base (eco-blanking-1, eco-blanking-2)

@@ -111,20 +111,23 @@ Open:
   by one).
 - The ECO revision (panel drop-out blanking): its specification, RTL patch,
   model setting and bench (`make eco-bench`, twelve runs, and the function
-  checks of `signoff/mps_eco.toml`) are in `eco/`. The netlist patch on the
-  routed closure-4 database (`make eco-blanking`, run eco-blanking-1) adds
-  52 cells and moves none, and passes equiv, structure, frozen and the scan
-  shift check, but the slot 0 bypass of panels 0 and 1 misses setup by
-  2.188 ns at the slow corner on 109 lane data registers, which no patch
-  within 300 cells can close (see the record). The rest of its sign-off and
-  its hand-off views are not done. The RTL patch now loads every flag at the
-  end of its switch round from register outputs, with no bypass, and passes
-  `make eco-lint`, the twelve bench runs and the design, bench, coverage and
-  mutant checks of `make eco-function`. It has not been laid out. The list of
-  new registers of the frozen check in `signoff/mps_eco.toml` still names the
-  flags as synthesis of the earlier patch named them, six of them after a net
-  that the revised patch no longer has. The base's views were built and read
-  back from closure-9's layout, not yet from a layout of the changed flow.
+  checks of `signoff/mps_eco.toml`) are in `eco/`. The RTL patch loads every
+  flag at the end of its switch round from register outputs, with no bypass,
+  and passes `make eco-lint`, the twelve bench runs and the design, bench,
+  coverage and mutant checks of `make eco-function`. Its netlist patch on the
+  routed closure-4 database (`make eco-blanking`, run eco-blanking-2) adds 54
+  cells and 16 diodes and moves, removes or resizes none. It passes equiv,
+  structure, frozen, parasitics and slack of sign-off, the scan shift check
+  and the own clock check. Setup at the slow corner is met by 0.005 ns,
+  against 0.024 ns on the base, because new wires couple to a rotator path.
+  Every new path has at least 0.787 ns of setup and 0.189 ns of hold slack,
+  and hold is met by 0.100 ns at the fast corner. The mean arrivals of the
+  two clocks are 0.099 ns apart at the slow corner, against the bar of
+  0.1 ns. The earlier patch's run eco-blanking-1
+  missed setup by 2.188 ns on its slot 0 bypass. The rest of the ECO's
+  sign-off and its hand-off views are not done, and no base of the changed
+  flow has been patched. The base's views were built and read back from
+  closure-9's layout, not yet from a layout of the changed flow.
 - Two mutants of other draws than sign-off's default (seed 3) survive as
   equivalent: the reset of the correlator's `take_1` and an inversion of panel
   2's `live` state change nothing at the ports (tb/README.md gives the
