@@ -253,7 +253,7 @@ Sign-off and own checks
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/mps_eco.toml --only equiv,structure,frozen`` passed from
-the repository's root. Equiv took 74 s, with scan held off. Frozen found no
+the repository's root. Equiv took 90 s, with scan held off. Frozen found no
 change to ports, pins, pin order, outline, clock tree or placement beyond the
 eight listed flags, and no listed name without a change. ``make check-scan``
 on the ECO database shifted 4,005 bits through each of the six chains
