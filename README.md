@@ -120,7 +120,7 @@ Open:
   flag at the end of its switch round from register outputs, with no bypass,
   and passes `make eco-lint`, the twelve bench runs and the design, bench,
   coverage and mutant checks of `make eco-function`. Its netlist patch on the
-  routed closure-4 database (`make eco-blanking`, run eco-blanking-2) adds 54
+  routed layout of closure-9 (variant `closure4`) (`make eco-blanking`, run eco-blanking-2) adds 54
   cells and 16 diodes and moves, removes or resizes none. It passes equiv,
   structure, frozen, parasitics and slack of sign-off, the scan shift check
   and the own clock check. Setup at the slow corner is met by 0.005 ns,
