@@ -350,3 +350,19 @@ them), and the own checks on it:
 The second round's extraction read setup -0.073 ns on one endpoint (hold
 +0.261 ns at slow, +0.099 ns at fast), and the third round added 4 cells on
 16 nets.
+
+The third round's extraction read setup -0.122 ns, and the fourth round
+added one cell on 4 nets. The whole sign-off run on the fourth round's
+layout (variant ``closure4``, the one that ``make signoff`` judges) gave,
+before DRC::
+
+    FAIL  slack        41 of 42 items passed, 207 s
+          fail setup/func/slow_1p08V_125C: -0.042744 ns (at least 0),
+          gen_rotator[2].rotator.cosine[9]$_DFF_PN0_/Q to gen_rotator[2].rotator.high_ic[19]$_DFF_PN0_/D;
+          1 of 14644 endpoints miss, by 0.04274 ns in all
+
+with electrical, equiv, crossings, clocks, constrained, sdc and mutants
+passing. The ``delay_b`` group was mended by the rounds; the last miss is a
+rotator partial product (ripple carry with 0.3 ns of adverse skew, the
+group of the table above).
+

@@ -109,7 +109,11 @@ Open:
   LVS, electrical, hold, IR drop 0.198%), setup misses by 0.604 ns on 4
   endpoints of that group. Its own checks pass but for one SRAM address
   register at 51.9 um from its pin (bar 50 um), which the ECO had resized;
-  the ECO now keeps those registers at their size. The figures in the table
+  the ECO now keeps those registers at their size. After the four ECO rounds of
+  the same `make signoff`, sign-off of the judged layout (`closure4`)
+  reads setup -0.043 ns on one rotator endpoint, with electrical, equiv,
+  crossings, clocks and the timing constraints checks passing; so the base
+  of the changed flow is not signed off. The figures in the table
   above are those of closure-9, on the earlier flow.
 - On the earlier flow, the four-round `make signoff` never ran as one command
   from a clean checkout (closure-6 ran one round, rounds 2 to 4 followed one
