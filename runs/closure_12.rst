@@ -366,3 +366,21 @@ passing. The ``delay_b`` group was mended by the rounds; the last miss is a
 rotator partial product (ripple carry with 0.3 ns of adverse skew, the
 group of the table above).
 
+Own checks on the fourth round's layout, with its sign-off parasitics: reset
+X, scan shift through all six chains, TopMetal2 and the clock trees at slow
+and fast in both modes pass (means 0.020 ns apart at slow, SRAM lead
+1.321 ns, largest clock fanout 8, no clock pin over its slew limit; clk
+insertion delay 2.951 to 3.469 ns at slow, skew 0.518 ns). The floorplan
+check fails on the same register as after the first round::
+
+    FAIL sram.registers: 1 registers over 50 um: gen_buffer\[5\].buffer.address\[1\]$_DFFE_PN0P_
+        51.9 um from gen_buffer\[5\].buffer.memory.memory/A_ADDR[1]; read 512 at most 33.2 um,
+        write 512 at most 43.1 um, address 128 at most 51.9 um, ...
+
+What failed or was left open in this run: setup by 0.043 ns on one endpoint,
+the one register at 51.9 um, and the register tree's skew, which grew from
+0.415 ns after the tree to 0.518 ns after the rounds. The run was not one
+``make signoff`` of a single commit from start to end: the ECO fix of
+``ead47a2`` was pulled into the clone before the ECO stage. The ECO change
+that keeps the SRAM registers at their size, made after it, has not run.
+

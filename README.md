@@ -113,7 +113,8 @@ Open:
   the same `make signoff`, sign-off of the judged layout (`closure4`)
   reads setup -0.043 ns on one rotator endpoint, with electrical, equiv,
   crossings, clocks and the timing constraints checks passing; so the base
-  of the changed flow is not signed off. The figures in the table
+  of the changed flow is not signed off. Its own checks pass but for the
+  same SRAM register at 51.9 um; clk skew is 0.518 ns at slow. The figures in the table
   above are those of closure-9, on the earlier flow.
 - On the earlier flow, the four-round `make signoff` never ran as one command
   from a clean checkout (closure-6 ran one round, rounds 2 to 4 followed one
