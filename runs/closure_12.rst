@@ -384,3 +384,14 @@ the one register at 51.9 um, and the register tree's skew, which grew from
 ``ead47a2`` was pulled into the clone before the ECO stage. The ECO change
 that keeps the SRAM registers at their size, made after it, has not run.
 
+The whole sign-off run ended after 58 minutes (DRC 54 of them)::
+
+    PASS  drc          3 of 3 items passed, 3236 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF FAIL mps (not signed off): 29 passed; failed: slack; not applicable: frozen, rebuilt, levels, faults
+
+Hold +0.083 ns at fast, 56,268 placed cells, 971,950 um2 of cells, 98.5 mW,
+IR drop 0.198% (2.38 mV), clock skew 0.518 ns, port skew 0.273 ns. The
+``record`` check passed against the figures of closure-9, whose setup slack
+lies within its 2% of the period.
+

@@ -271,6 +271,16 @@ for completeness. Area is standard-cell area without macros.
      - 0
      - 56,228
      - 971,363
+   * - closure-12 (round 4)
+     - ``d6f7d51``, ECO of ``ead47a2``
+     - the same ``make signoff``: four ECO rounds, whole sign-off run on ``closure4`` (SIGNOFF FAIL: slack only; 29 pass, lock and DRC among them), own checks (one SRAM register at 51.9 um)
+     - -0.043 (extracted)
+     - -0.04
+     - +0.083 (fast)
+     - 
+     - 0
+     - 56,268
+     - 971,950
    * - eco-blanking-2
      - ``d5616bd``
      - blanking ECO (revised patch) on the routed closure4 variant of ``efeb189``; sign-off equiv, structure, frozen, parasitics and slack, own scan and clock checks

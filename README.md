@@ -111,9 +111,9 @@ Open:
   register at 51.9 um from its pin (bar 50 um), which the ECO had resized;
   the ECO now keeps those registers at their size. After the four ECO rounds of
   the same `make signoff`, sign-off of the judged layout (`closure4`)
-  reads setup -0.043 ns on one rotator endpoint, with electrical, equiv,
-  crossings, clocks and the timing constraints checks passing; so the base
-  of the changed flow is not signed off. Its own checks pass but for the
+  reads SIGNOFF FAIL: 29 checks pass (lock, DRC, LVS, electrical, hold
+  +0.083 ns, IR drop 0.198%, power 98.5 mW) and setup misses by 0.043 ns on
+  one rotator endpoint, so the base of the changed flow is not signed off. Its own checks pass but for the
   same SRAM register at 51.9 um; clk skew is 0.518 ns at slow. The figures in the table
   above are those of closure-9, on the earlier flow.
 - On the earlier flow, the four-round `make signoff` never ran as one command
