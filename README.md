@@ -205,5 +205,5 @@ further ECO round adds about 25 minutes and a parasitics run of 3.
 Figures in this file come from commit `efeb189` (RTL, synthesis and layout),
 with the ECO scripts of `a2fb1f8` (run closure-9); the earlier runs' figures in
 `runs/` name their commits. The landing checks (`bash .ci/run` on a clean
-clone) last ran in full on `386b1ff` (11 minutes, passed); later commits change
-the ECO scripts, records and documents.
+clone) last ran in full on `e403cee` (12 minutes, passed); later commits change
+the README only.
