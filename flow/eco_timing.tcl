@@ -269,14 +269,20 @@ foreach bterm [$block getBTerms] {
 puts "eco: $port_buffers ports buffered"
 
 # The SRAM registers keep their size as well as their place: an upsized one moved 9 um in
-# legalization and ended 51.9 um from its pin (closure-12, first round).
-set sized {}
+# legalization and ended 51.9 um from its pin (closure-12, first round). They are all
+# sg13g2_sdfrbpq_1, so the larger scan flop is kept out of repair, and repair buffers their
+# nets instead. Marking the registers dont-touch does not serve: repair then stops on a net
+# that feeds one of them (RSZ-3006, failed to insert buffer before loads).
+set firm_masters {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "FIRM" && ![$inst isDoNotTouch]} {
-    $inst setDoNotTouch 1
-    lappend sized $inst
+  if {[$inst getPlacementStatus] eq "FIRM" && [[$inst getMaster] getType] eq "CORE"} {
+    dict set firm_masters [[$inst getMaster] getName] 1
   }
 }
+if {[dict keys $firm_masters] ne {sg13g2_sdfrbpq_1}} {
+  error "eco: FIRM registers of masters [dict keys $firm_masters], expected sg13g2_sdfrbpq_1 only"
+}
+set_dont_use sg13g2_sdfrbpq_2
 repair_design -verbose
 # Buffer removal would take the port buffers too (closure-4: 7 scan ports left without one), and
 # the margin allows for the nets that repair estimates from placement (closure-4: -0.068 ns
@@ -286,7 +292,7 @@ repair_timing -setup -setup_margin 0.1 -skip_buffer_removal -max_iterations 300 
 # extraction: with 0.03 ns, five scan paths that repair saw as met read -0.071 ns at sign-off
 # (closure-4), a gap of 0.10 ns.
 repair_timing -hold -hold_margin 0.1 -verbose
-foreach inst $sized { $inst setDoNotTouch 0 }
+unset_dont_use sg13g2_sdfrbpq_2
 
 # Only new and resized cells move. The SRAM registers are held FIRM, and repair may resize one
 # of them: such a register is legalized with the new cells and held again after, because a
