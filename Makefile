@@ -24,8 +24,8 @@ check-early:
 # the whole level from a clean checkout: the layout to GDS, four rounds of the timing ECO on the
 # routed database, each with the parasitics that sign-off extracted from the layout before it
 # (variants closure, closure2, closure3 and closure4), the whole sign-off run in both modes on
-# closure4, then the project's own checks; every step runs, and the target fails if any of them
-# fails
+# closure4, then the project's own checks, then the ECO revision on closure4 (signoff-eco below);
+# every step runs, and the target fails if any of them fails
 SIGNOFF_OUT ?= build/signoff/mps
 MPS_ECO_ROUNDS = base:closure closure:closure2 closure2:closure3 closure3:closure4
 
@@ -47,4 +47,34 @@ signoff: layout
 	done; \
 	$(SIGNOFF) --out $(SIGNOFF_OUT) -j $(JOBS) || status=1; \
 	$(MAKE) -k own-checks SIGNOFF_OUT=$(SIGNOFF_OUT) || status=1; \
+	$(MAKE) signoff-eco || status=1; \
 	exit $$status
+
+# The ECO revision on the base's judged layout (closure4): synthesis of the patched sources, the
+# netlist patch on the routed database, the whole sign-off run of signoff/mps_eco.toml from the
+# patched copy, and the own checks on the ECO's layout. `make signoff` runs it after the base,
+# whatever the base's verdict; every step runs, and the target fails if any of them fails.
+ECO_SIGNOFF_OUT ?= build/signoff/mps_eco
+ECO_CHECKS_DIR ?= build/checks/eco
+
+.PHONY: signoff-eco eco-own-checks
+
+signoff-eco:
+	status=0; \
+	$(MAKE) eco-synth || status=1; \
+	$(MAKE) eco-blanking || status=1; \
+	( cd $(ECO_SOURCE) && signoff run signoff/mps_eco.toml -D flow=$(CURDIR)/build/flow \
+	    --out $(CURDIR)/$(ECO_SIGNOFF_OUT) -j $(JOBS) ) || status=1; \
+	$(MAKE) -k eco-own-checks || status=1; \
+	exit $$status
+
+# reset X of the patched RTL, and the layout checks on the ECO's database with its own parasitics
+eco-own-checks: eco-check-reset-x check-final-scan check-final-floorplan check-final-clock check-final-topmetal2
+eco-own-checks: MPS_FINAL = build/flow/results/ihp-sg13g2/mps/$(ECO_VARIANT)
+eco-own-checks: SIGNOFF_OUT = $(ECO_SIGNOFF_OUT)
+eco-own-checks: CHECKS_DIR = $(ECO_CHECKS_DIR)
+
+.PHONY: eco-check-reset-x
+
+eco-check-reset-x:
+	python3 scripts/check_reset_x.py --root $(ECO_SOURCE) --out $(ECO_CHECKS_DIR)/reset_x
