@@ -54,8 +54,8 @@ proc mps_pin_driver {name} {
 }
 
 # each driver {iterm reason buffer} becomes the drive-4 (else drive-2) cell of its function, or
-# gets a sg13g2_buf_8 beside it that takes its loads where its function has no stronger cell or
-# where buffer is set
+# gets a sg13g2_buf_8 beside it that takes its loads where its function has no stronger cell,
+# where buffer is set, or where the driver is held FIRM
 proc mps_mend_drivers {drivers} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
@@ -66,7 +66,10 @@ proc mps_mend_drivers {drivers} {
     lassign $item driver reason buffer
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    set stronger [expr {$buffer ? "" : [mps_stronger $master]}]
+    # an SRAM register (FIRM, placed at its pin) keeps its size and gets the buffer: an upsized one
+    # would move in legalization
+    set firm [expr {[$inst getPlacementStatus] eq "FIRM"}]
+    set stronger [expr {($buffer || $firm) ? "" : [mps_stronger $master]}]
     if {$stronger ne ""} {
       replace_cell $name $stronger
       puts "eco: $reason: $name $master -> $stronger"
