@@ -54,3 +54,17 @@ eco-blanking-timing:
 		openroad -no_init -threads $(ECO_THREADS) -exit $(MPS_ROOT)/flow/eco_report.tcl \
 		> $(ECO_REPORTS)/timing_eco.txt 2>&1; status=$$?; \
 		grep -E '^(slow|fast|new|report:|Error)' $(ECO_REPORTS)/timing_eco.txt; exit $$status
+
+# hand-off views of the ECO revision in a folder of their own, from its layout and the parasitics of
+# its sign-off run (make signoff-eco), and their read-back; the netlist bench runs in the patched
+# copy with the revision's vectors
+ECO_VIEWS ?= $(CURDIR)/build/views/$(ECO_VARIANT)
+ECO_VIEW_SIGNOFF ?= $(CURDIR)/build/signoff/mps_eco
+
+.PHONY: views-eco
+
+views-eco:
+	$(MAKE) eco-vectors
+	$(MAKE) views MPS_VIEWS=$(ECO_VIEWS) MPS_VIEW_SOURCE=$(ECO_RESULTS) MPS_VIEW_SIGNOFF=$(ECO_VIEW_SIGNOFF)
+	$(MAKE) views-check MPS_VIEWS=$(ECO_VIEWS) MPS_VIEW_SOURCE=$(ECO_RESULTS) MPS_VIEW_SIGNOFF=$(ECO_VIEW_SIGNOFF) \
+		MPS_VIEW_BENCH_ROOT=$(CURDIR)/$(ECO_SOURCE)

@@ -105,7 +105,7 @@ eco-timing:
 	$(call mps_orfs,$(MPS_WORK)) FLOW_VARIANT=$(MPS_ECO_VARIANT) do-6_report do-gds
 
 # hand-off views of one revision, each revision in a folder of its own
-MPS_VIEWS ?= $(MPS_ROOT)/build/views
+MPS_VIEWS ?= $(MPS_ROOT)/build/views/base
 MPS_VIEW_SOURCE ?= $(MPS_WORK)/results/ihp-sg13g2/mps/closure4
 MPS_VIEW_SIGNOFF ?= $(MPS_ROOT)/build/signoff/mps
 MPS_VIEW_FLOORPLAN ?= $(MPS_WORK)/floorplan
@@ -139,6 +139,8 @@ MPS_VIEW_TIMEOUT ?= 3600
 # The gate-level build takes about 12 minutes and the eleven runs half an hour, so the check runs the
 # AXI test alone; MPS_VIEW_BENCH_RUNS='$(BENCH_RUNS)' runs all of them.
 MPS_VIEW_BENCH_RUNS ?= +test=axi
+# the bench and its vectors: the repository's own for the base, the patched copy for the ECO revision
+MPS_VIEW_BENCH_ROOT ?= $(CURDIR)
 mps_cells = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
 .PHONY: views-check views-check-lef views-check-liberty views-check-sdc views-check-gds views-check-netlist
@@ -219,13 +221,14 @@ views-check-netlist:
 		--output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" \
 		--top-module mps_tb -Mdir $(MPS_VIEW_CHECK)/bench/obj $(mps_cells)/sg13g2_udp.v $(MPS_VIEW_CHECK)/bench/sg13g2_stdcell.v \
 		$(BENCH_SRAM)/RM_IHPSG13_1P_256x32_c2_bm_bist.v $(BENCH_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-		$(MPS_VIEWS)/mps.v tb/mps_tb.sv > $(MPS_VIEW_CHECK)/bench/build.log 2>&1 \
+		$(MPS_VIEWS)/mps.v $(MPS_VIEW_BENCH_ROOT)/tb/mps_tb.sv > $(MPS_VIEW_CHECK)/bench/build.log 2>&1 \
 		&& echo "PASS netlist.build: $(MPS_VIEWS)/mps.v with $(mps_cells)" \
 		|| echo "FAIL netlist.build: see $(MPS_VIEW_CHECK)/bench/build.log"; \
 	  for run in $(MPS_VIEW_BENCH_RUNS); do \
 		log=$(MPS_VIEW_CHECK)/bench/$$(echo $$run | tr -d '+' | tr ' =' ',_').log; \
 		start=$$(date +%s); \
-		timeout $(MPS_VIEW_TIMEOUT) $(MPS_VIEW_CHECK)/bench/obj/Vmps_tb $$run +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+		( cd $(MPS_VIEW_BENCH_ROOT) && timeout $(MPS_VIEW_TIMEOUT) $(abspath $(MPS_VIEW_CHECK))/bench/obj/Vmps_tb $$run \
+		  +period_ns=$(BENCH_PERIOD_NS) ) > $$log 2>&1; \
 		verdict=$$(grep -v '^- ' $$log | grep -v '^FIGURE ' | tail -n 1); \
 		if [ "$$verdict" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
 			echo "PASS netlist.bench $$run: $$(grep -m1 '^FIGURE cycles' $$log | cut -d' ' -f3) cycles in $$(( $$(date +%s) - start )) s"; \

@@ -173,9 +173,11 @@ are read from the PDK at run time.
 | `make eco-synth` | Synthesis of the patched sources of the ECO revision, as flow variant `blanking` |
 | `make eco-blanking` | The blanking netlist patch on a routed base (`ECO_SOURCE_DB`, `ECO_VARIANT`), its final report and GDS, the changed-cell count, sign-off's parasitics and the new paths' slack |
 | `make eco-check-cells` | Cells added, moved, removed and resized against the base; fails over `ECO_CELL_LIMIT` (300) |
-| `make signoff` | The whole level from the sources: layout, four timing ECO rounds (variants `closure` to `closure4`, each with the parasitics that sign-off extracted from the one before), `signoff run signoff/mps.toml` on `closure4` and the own checks; fails if any of them fails |
+| `make signoff` | Both revisions from the sources: layout, four timing ECO rounds (variants `closure` to `closure4`, each with the parasitics that sign-off extracted from the one before), `signoff run signoff/mps.toml` on `closure4` and the own checks, then `make signoff-eco`; fails if any of them fails |
+| `make signoff-eco` | The ECO revision on `closure4`: `eco-synth`, `eco-blanking`, `signoff run signoff/mps_eco.toml` from the patched copy (`build/signoff/mps_eco`) and `make eco-own-checks` on its layout |
 | `make own-checks` | The own checks on the final layout: reset X, scan shift, floorplan and pins, clock trees at each corner and mode, TopMetal2 |
-| `make views` | Hand-off views of one revision in `MPS_VIEWS` (`build/views/` by default) |
+| `make views` | Hand-off views of one revision in `MPS_VIEWS` (`build/views/base/` by default) |
+| `make views-eco` | Hand-off views of the ECO revision in `build/views/blanking/` and their read-back |
 | `make views-check` | Reads each view back and writes `views_check.txt` beside the views; fails on any mismatch |
 | `make check-reset-x` | Four-state Icarus run of the RTL through both resets |
 | `make check-scan` | Shifts patterns through every scan chain of a netlist (`SCAN_DB=`) |
