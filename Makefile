@@ -51,7 +51,8 @@ signoff: layout
 	exit $$status
 
 # The ECO revision on the base's judged layout (closure4): synthesis of the patched sources, the
-# netlist patch on the routed database, the whole sign-off run of signoff/mps_eco.toml from the
+# netlist patch on the routed database, the revision's vectors in the patched copy (its bench
+# reads them), the whole sign-off run of signoff/mps_eco.toml from the
 # patched copy, and the own checks on the ECO's layout. `make signoff` runs it after the base,
 # whatever the base's verdict; every step runs, and the target fails if any of them fails.
 ECO_SIGNOFF_OUT ?= build/signoff/mps_eco
@@ -63,6 +64,7 @@ signoff-eco:
 	status=0; \
 	$(MAKE) eco-synth || status=1; \
 	$(MAKE) eco-blanking || status=1; \
+	$(MAKE) eco-vectors || status=1; \
 	( cd $(ECO_SOURCE) && signoff run signoff/mps_eco.toml -D flow=$(CURDIR)/build/flow \
 	    --out $(CURDIR)/$(ECO_SIGNOFF_OUT) -j $(JOBS) ) || status=1; \
 	$(MAKE) -k eco-own-checks || status=1; \
