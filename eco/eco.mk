@@ -16,11 +16,12 @@ ECO_SYNTH = $(foreach lib,$(ECO_LIBERTY),read_liberty -lib $(lib);) \
 
 # the flow resolves a relative entry of its file list against the repository root, where it
 # would find the base RTL, so the copy gets a list of its own with absolute paths
-# (MPS_FILE_LIST=$(CURDIR)/build/eco/source/files.f)
+# (MPS_FILE_LIST=$(CURDIR)/build/eco/source/files.f); runs/ goes with it, since sign-off's record
+# check reads runs/signoff.csv, which holds the rows of mps_eco beside those of mps
 eco-source:
 	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)
-	cp -rp rtl tb model tests design.json doc signoff flow constraints $(ECO_SOURCE)/
+	cp -rp rtl tb model tests design.json doc signoff flow constraints runs $(ECO_SOURCE)/
 	for patch in $(ECO_PATCHES); do \
 	  echo "apply $$patch"; \
 	  patch -p1 -s --batch -d $(ECO_SOURCE) < $$patch || exit 1; \

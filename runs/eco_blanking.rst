@@ -288,3 +288,101 @@ their panel's SRAMs as the specification's Implementation section has them.
 The script finds the registers that load each flag by name. The mux itself is
 proved only by sign-off's equiv run. A base built by the changed flow has not
 been patched yet.
+
+The patch on a base of the changed flow (run eco-blanking-3)
+-------------------------------------------------------------
+
+Run eco-blanking-3 applied the same patch (RTL and scripts of ``4bf2842``;
+the netlist-patch script unchanged since eco-blanking-2) to the judged layout
+of run closure-12, variant ``closure4`` of the ``d6f7d51`` build: the first
+base built by the changed flow (SRAM registers at their pins, clock wires
+estimated on Metal4, gated branches balanced). That base is not signed off:
+it misses setup by 0.043 ns on one rotator endpoint, and one SRAM address
+register stands 51.9 um from its pin. The base database was linked read only
+into the build. ``make eco-synth`` and ``make eco-blanking`` ran on four
+threads, in 90 minutes beside the closure-13 run.
+
+The script's lines match those of eco-blanking-2: eight new registers, each
+reaching 64 read-select registers through its gate, each flag loaded from
+marker timing's ``missing[p]`` when its bank's ``load_due`` and
+``accumulate_slot[1]`` are set, and each joining an existing ``clk`` leaf
+(7 or 8 sinks) and a scan chain beside a neighbour. It added 57 cells and
+moved, removed or resized none; antenna repair added 34 diodes in three
+rounds, so the own count is 91 (``check_eco_cells.py``: PASS, limit 300).
+On sign-off's parasitics of the ECO's layout, the new paths have at least
+0.742 ns of setup slack and 0.134 ns of hold slack, and the block reads
+setup -0.043 ns at slow (the base's endpoint) and hold +0.066 ns at fast.
+
+The whole sign-off run of ``signoff/mps_eco.toml``, from the patched copy
+with ``-D flow=`` naming the build (53 minutes at ``-j 4``). A first
+attempt was stopped once its bench had failed: the copy held no vectors of the
+revision (``make signoff-eco`` now writes them first)::
+
+    FAIL  slack        41 of 42 items passed, 398 s
+          fail setup/func/slow_1p08V_125C: -0.042714 ns (at least 0),
+          gen_rotator[2].rotator.cosine[9]$_DFF_PN0_/Q to gen_rotator[2].rotator.high_ic[19]$_DFF_PN0_/D;
+          1 of 14660 endpoints miss, by 0.04271 ns in all
+    PASS  frozen       7 of 7 items passed, 411 s
+    PASS  lvs          10 of 10 items passed, 1202 s
+    PASS  gatesim      24 of 24 items passed, 3082 s
+    PASS  drc          3 of 3 items passed, 3212 s
+    ERROR record       0 of 1 items passed, 0 s
+          error run: runs/signoff.csv has no row for mps_eco: run once with --record, and commit it
+    SIGNOFF FAIL mps_eco (not signed off): 28 passed; failed: slack, record;
+          not applicable: lock, rebuilt, levels, faults
+
+Every other check passed: design, size, structure, antenna, placement,
+crossings, grid, equiv, bench (16 runs, the blanking run among them), macros,
+parasitics, electrical, corners, coverage, routing, exceptions, clocks,
+constrained, sdc, power (98.7 mW), rtl, IR drop, mutants and goals
+(``eco_cells_changed`` 57). ``lock`` had no locked copy beside the patched
+copy. The setup miss is the base's own endpoint, with the same slack to the
+picosecond. The record check needs a row of mps_eco in ``runs/signoff.csv``:
+a run with ``--record`` and ``--only bench,size,exceptions,slack,power,routing,parasitics``
+wrote it on this layout, and the patched copy now takes ``runs/`` with it.
+
+Own checks on the ECO's layout (``make eco-own-checks``): reset X of the
+patched RTL (every output known after both resets), scan shift through all
+six chains (4,002 bits through each; chains of 345, 1,313, 1,318, 1,313,
+1,316 and 1,313, all 6,918 scan cells in a chain), clock trees at slow and
+fast in both modes (means 0.018 ns apart at slow, SRAM lead 1.320 ns, largest
+fanout 8, no clock pin over its slew limit; ``clk`` skew 0.517 ns at slow,
+0.220 ns at fast) and TopMetal2 (empty) pass. The floorplan check fails on the
+base's register at 51.9 um, which the patch does not touch.
+
+Hand-off views of eco-blanking-3 (run views-2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views-eco`` (commit ``4bf2842``) wrote the ECO revision's views into
+``build/views/blanking/`` from the eco-blanking-3 layout and the parasitics of
+its whole sign-off run: GDS, netlist, LEF abstract, Liberty models at the
+slow, typical and fast corners (one OpenROAD session a corner, from the
+``func`` SDC with ``set_driving_cell`` taken out), SPEF of each corner, both
+modes' SDC and the pin file. ``make views-check`` read each back, with the
+netlist bench run in the patched copy against the revision's vectors::
+
+    PASS lef.outline: LEF (0.000, 0.000, 2115.360, 1409.940) against layout die (0.000, 0.000, 2115.360, 1409.940) um
+    PASS lef.north_edge: 346 of 346 signal pins end on the north edge y = 1409.940 um
+    PASS lef.pin_order: west to east beam_h_i[19] ... scan_out[0]
+    PASS lef.supply.VDD: POWER in the LEF with 81 shapes on TopMetal1, layout POWER with 81 shapes
+    PASS liberty.slow.arcs: 128 arcs at 32 ports, largest difference 1.1 ps against a tolerance of 5.0 ps, 0 outside or missing
+    PASS sdc.func.slow.setup: worst slack -0.0427 ns, sign-off -0.0427 ns
+    PASS sdc.shift.fast.hold: worst slack 0.0832 ns, sign-off 0.0832 ns
+    PASS gds.outline: 1 boundary shapes on 189/4 at (0,0;2115360,1409940), LEF outline (0,0;2115360,1409940)
+    PASS netlist.bench +test=axi: 6790 cycles in 175 s
+    46 passed, 0 failed
+
+The views carry the base's setup miss (-0.043 ns at slow), so they are views
+of a layout that is not signed off. The netlist bench of ``make views-check``
+runs the AXI test alone; the blanking run on the same gate-level build is
+recorded below where it was run.
+
+The gate-level build of the ECO's netlist view then ran the blanking test as
+well (``Vmps_tb +test=blanking`` in the patched copy): ``BENCH PASS``, 5,555
+beam samples and 83 AXI operations in 23,396 cycles, beam interval 4.00
+cycles and latency 14 cycles, the figures of the RTL bench, in 604 s.
+
+The rows of mps_eco in ``runs/signoff.csv`` were written on this layout by
+``signoff run signoff/mps_eco.toml --only bench,size,exceptions,slack,power,routing,parasitics --record``
+(12 figures, setup slack -0.042714 ns among them), so that the record check
+of a later ECO layout compares against them.

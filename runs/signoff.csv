@@ -15,3 +15,15 @@ mps,setup_slack_ns,0.02388
 mps,synth_cells,85117
 mps,timed_endpoints,43358
 mps,wire_length_um,3.10915e+06
+mps_eco,bench_beam_interval_cycles,4
+mps_eco,bench_cycles,8434
+mps_eco,bench_latency_cycles,14
+mps_eco,excepted_endpoints,10
+mps_eco,exceptions,7
+mps_eco,hold_slack_ns,0.083185
+mps_eco,max_delays_ns,15
+mps_eco,period_ns,7.27
+mps_eco,power_mw,98.6583
+mps_eco,setup_slack_ns,-0.042714
+mps_eco,synth_cells,84963
+mps_eco,wire_length_um,3.18843e+06
