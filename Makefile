@@ -21,13 +21,14 @@ check-function:
 check-early:
 	$(SIGNOFF) --early build/ci-flow/results/ihp-sg13g2/mps/base/3_3_place_gp.odb --out build/signoff/early -j $(JOBS)
 
-# the whole level from a clean checkout: the layout to GDS, four rounds of the timing ECO on the
+# the whole level from a clean checkout: the layout to GDS, five rounds of the timing ECO on the
 # routed database, each with the parasitics that sign-off extracted from the layout before it
-# (variants closure, closure2, closure3 and closure4), the whole sign-off run in both modes on
-# closure4, then the project's own checks, then the ECO revision on closure4 (signoff-eco below);
-# every step runs, and the target fails if any of them fails
+# (variants closure to closure5; the fifth also delays the clock of single registers with setup
+# misses, MPS_REGISTER_SKEW), the whole sign-off run in both modes on closure5, then the project's
+# own checks, then the ECO revision on closure5 (signoff-eco below); every step runs, and the target
+# fails if any of them fails
 SIGNOFF_OUT ?= build/signoff/mps
-MPS_ECO_ROUNDS = base:closure closure:closure2 closure2:closure3 closure3:closure4
+MPS_ECO_ROUNDS = base:closure:0 closure:closure2:0 closure2:closure3:0 closure3:closure4:0 closure4:closure5:1
 
 .PHONY: layout signoff
 
@@ -41,16 +42,17 @@ layout:
 signoff: layout
 	status=0; \
 	for round in $(MPS_ECO_ROUNDS); do \
-	  source=$${round%%:*}; variant=$${round#*:}; \
+	  source=$${round%%:*}; rest=$${round#*:}; variant=$${rest%%:*}; skew=$${rest#*:}; \
 	  $(SIGNOFF) -D variant=$$source --only parasitics --out build/signoff/$$source-parasitics -j $(JOBS) || status=1; \
-	  $(MAKE) eco-timing MPS_ECO_SOURCE=$$source MPS_ECO_VARIANT=$$variant MPS_ECO_SIGNOFF=$(CURDIR)/build/signoff/$$source-parasitics || status=1; \
+	  $(MAKE) eco-timing MPS_ECO_SOURCE=$$source MPS_ECO_VARIANT=$$variant MPS_ECO_SIGNOFF=$(CURDIR)/build/signoff/$$source-parasitics \
+	    MPS_REGISTER_SKEW=$$skew || status=1; \
 	done; \
 	$(SIGNOFF) --out $(SIGNOFF_OUT) -j $(JOBS) || status=1; \
 	$(MAKE) -k own-checks SIGNOFF_OUT=$(SIGNOFF_OUT) || status=1; \
 	$(MAKE) signoff-eco || status=1; \
 	exit $$status
 
-# The ECO revision on the base's judged layout (closure4): synthesis of the patched sources, the
+# The ECO revision on the base's judged layout (closure5): synthesis of the patched sources, the
 # netlist patch on the routed database, the revision's vectors in the patched copy (its bench
 # reads them), the whole sign-off run of signoff/mps_eco.toml from the
 # patched copy, and the own checks on the ECO's layout. `make signoff` runs it after the base,

@@ -3,7 +3,7 @@
 # cells, and the slack of the new paths on sign-off's parasitics
 
 ECO_VARIANT ?= blanking
-ECO_SOURCE_DB ?= $(MPS_WORK)/results/ihp-sg13g2/mps/closure4/6_final.odb
+ECO_SOURCE_DB ?= $(MPS_WORK)/results/ihp-sg13g2/mps/closure5/6_final.odb
 ECO_THREADS ?= 4
 ECO_CELL_LIMIT ?= 300
 ECO_RESULTS = $(MPS_WORK)/results/ihp-sg13g2/mps/$(ECO_VARIANT)

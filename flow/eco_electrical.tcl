@@ -221,3 +221,60 @@ proc mps_gate_skew {room} {
   }
   puts "eco: $delayed of $gates clock gates delayed"
 }
+
+# Useful skew at single registers: a register whose data input has less setup slack than bar while
+# every path that it launches has room gets a sg13g2_dlygate4sd1_1 ahead of its clock pin. The last miss of
+# closure-12 and closure-13 was one rotator partial product, gen_rotator[2].rotator.high_ic[19],
+# whose capture clock came 0.3 ns before the launch clock in the ungated tree; repair_timing ended
+# within a few picoseconds of zero on it in every round, and extraction then read it below zero.
+# Delaying that register alone left its neighbour high_ic[20] at -0.007 ns once extracted (it had
+# read +0.01 ns), so the bar is the gap seen between the ECO's estimate and extraction, 0.1 ns.
+# Gated registers are left to mps_gate_skew. The hold repair that follows sees the later clock.
+# The ECO calls it only in the round that MPS_REGISTER_SKEW names (flow/eco_timing.tcl).
+proc mps_register_skew {bar room} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set delayed 0
+  set seen {}
+  # endpoints and slacks are read before any other search: a later find_timing_paths frees the
+  # path ends of the one before
+  set ends {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $bar] {
+    lappend ends [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+  foreach item $ends {
+    lassign $item end_name in
+    # the timer prints bus brackets plain, and the database may keep them escaped
+    set sta_inst [string range $end_name 0 [expr {[string last / $end_name] - 1}]]
+    set inst [$block findInst [string map {[ \\[ ] \\]} $sta_inst]]
+    if {$inst eq "NULL"} { set inst [$block findInst $sta_inst] }
+    if {$inst eq "NULL"} { puts "eco: no instance found for endpoint $end_name"; continue }
+    set inst_name [$inst getName]
+    if {[dict exists $seen $inst_name]} continue
+    dict set seen $inst_name 1
+    if {[$inst findITerm CLK] eq "NULL"} continue
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {$clock_net eq "NULL"} continue
+    set clock_driver [$clock_net getFirstOutput]
+    if {$clock_driver ne "NULL" && [[[$clock_driver getInst] getMaster] getName] eq "sg13g2_slgcp_1"} continue
+    set clock_pin [sta::find_pin "$inst_name/CLK"]
+    set out 1e3
+    foreach launched [find_timing_paths -path_delay max -from $clock_pin -group_path_count 200 -endpoint_path_count 1 -slack_max $room] {
+      set out [expr {min($out, [get_property $launched slack])}]
+    }
+    if {$out < $room} {
+      puts [format "eco: %s captures at %.3f ns and launches at %.3f ns, no room" $inst_name $in $out]
+      continue
+    }
+    set location [$inst getLocation]
+    set index 0
+    while {[$block findInst register_skew_$index] ne "NULL"} { incr index }
+    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $clock_pin \
+      -location [list [expr {[lindex $location 0] / double($units)}] [expr {[lindex $location 1] / double($units) + 4}]] \
+      -buffer_name register_skew_$index -net_name register_skew_${index}_net
+    # insert_buffer appends its own number to the name, so the log names the prefix only
+    puts [format "eco: %s captures at %.3f ns and launches with more than %s ns, clock delayed by a register_skew cell" $inst_name $in $room]
+    incr delayed
+  }
+  puts "eco: $delayed registers delayed at their clock pin"
+}

@@ -88,6 +88,8 @@ MPS_ECO_SOURCE ?= base
 MPS_ECO_SIGNOFF ?= $(MPS_ROOT)/build/signoff/mps
 # a driver is mended from this fraction of its slew or load limit on (flow/eco_electrical.tcl)
 MPS_ELECTRICAL_MARGIN ?= 0.85
+# 1 in the round that delays the clock of single registers with setup misses (the last round)
+MPS_REGISTER_SKEW ?= 0
 
 .PHONY: eco-timing
 
@@ -100,13 +102,14 @@ eco-timing:
 		MPS_SDC_FILE=$(MPS_ROOT)/constraints/mps_func.sdc MPS_THREADS=$(MPS_ROUTE_CORES) \
 		MPS_REPORTS=$(MPS_WORK)/reports/ihp-sg13g2/mps/$(MPS_ECO_VARIANT) \
 		MPS_ECO_ELECTRICAL=$(MPS_ROOT)/flow/eco_electrical.tcl MPS_ELECTRICAL_MARGIN=$(MPS_ELECTRICAL_MARGIN) \
+		MPS_REGISTER_SKEW=$(MPS_REGISTER_SKEW) \
 		openroad -no_init -exit $(MPS_ROOT)/flow/eco_timing.tcl \
 		2>&1 | tee $(MPS_WORK)/logs/ihp-sg13g2/mps/$(MPS_ECO_VARIANT)/6_0_eco_timing.log; exit $${PIPESTATUS[0]}
 	$(call mps_orfs,$(MPS_WORK)) FLOW_VARIANT=$(MPS_ECO_VARIANT) do-6_report do-gds
 
 # hand-off views of one revision, each revision in a folder of its own
 MPS_VIEWS ?= $(MPS_ROOT)/build/views/base
-MPS_VIEW_SOURCE ?= $(MPS_WORK)/results/ihp-sg13g2/mps/closure4
+MPS_VIEW_SOURCE ?= $(MPS_WORK)/results/ihp-sg13g2/mps/closure5
 MPS_VIEW_SIGNOFF ?= $(MPS_ROOT)/build/signoff/mps
 MPS_VIEW_FLOORPLAN ?= $(MPS_WORK)/floorplan
 MPS_VIEW_CORNERS = slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C

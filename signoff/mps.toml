@@ -5,11 +5,10 @@ related_clocks = [["clk", "axi_clk"]]
 # 47,000 cells and 16 SRAMs, flat: the proofs and decks need more than the default time-outs
 patience = 2
 
-# the layout after the fourth round of the timing ECO on the routed database; -D variant=closure,
-# closure2 or closure3 judges an earlier round, -D variant=base the routed database as the flow
-# left it
+# the layout after the fifth round of the timing ECO on the routed database; -D variant=closure
+# to closure4 judges an earlier round, -D variant=base the routed database as the flow left it
 [vars]
-variant = "closure4"
+variant = "closure5"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/mps/base/1_2_yosys.v"

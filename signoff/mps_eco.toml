@@ -25,7 +25,7 @@ reason = "OKAY and SLVERR both have bit 0 low, so the response's low bit is neve
 # build; -D base=... names another base variant.
 [vars]
 flow = "build/flow"
-base = "closure4"
+base = "closure5"
 variant = "blanking"
 
 [files]
