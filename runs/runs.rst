@@ -291,6 +291,36 @@ for completeness. Area is standard-cell area without macros.
      - 0 (router)
      - 56,425
      - 
+   * - eco-blanking-3
+     - ``4bf2842``
+     - blanking ECO on the routed closure4 variant of closure-12 (``d6f7d51``); whole mps_eco sign-off run (SIGNOFF FAIL: the base's setup endpoint, and record without a row), own checks, views-2
+     - -0.043 (extracted)
+     - -0.04
+     - +0.083 (fast)
+     - 
+     - 0
+     - 
+     - 973,300
+   * - closure-13
+     - ``322f07a``
+     - ``make signoff`` from a clean clone beside the locked limits, nothing pulled in; four ECO rounds, whole sign-off run on ``closure4`` (SIGNOFF FAIL: slack only; 29 pass, lock and DRC among them), own checks all pass
+     - -0.060 (extracted)
+     - -0.07
+     - +0.083 (fast)
+     - 0
+     - 0
+     - 
+     - 972,190
+   * - c13closure5
+     - ``322f07a`` and the register skew of ``86d60d2``
+     - one ECO round with useful skew at 20 registers on closure-13's ``closure4``, four threads; whole sign-off run (see the record)
+     - +0.085 (extracted)
+     - 0.00
+     - +0.083 (fast)
+     - 
+     - 0
+     - 
+     - 
 
 Records
 -------
@@ -307,4 +337,5 @@ Records
 - Pipelined slot select and rotator products, and a whole ``make signoff`` (synth-6 to closure-9)
 - Timing from the tree stage, and a whole ``make signoff`` (cts-7 to closure-12)
 - Hand-off views of the closure-9 layout (views-1)
-- Blanking ECO on the routed base (eco-blanking-1, eco-blanking-2)
+- Blanking ECO on the routed base (eco-blanking-1 to eco-blanking-3, views-2)
+- A whole ``make signoff`` of one commit, and useful skew at single registers (closure-13, c13closure5)

@@ -74,10 +74,14 @@ Closed:
   crossings.
 - The whole flow to GDS: floorplan, scan, clock trees with the SRAM branch,
   global and detailed routing with no violation, antenna repair, fill, and a
-  scripted timing ECO on the routed layout (`make eco-timing`, four rounds in
+  scripted timing ECO on the routed layout (`make eco-timing`, five rounds in
   `make signoff`).
 - One `make signoff` from a clean clone (run closure-6, 171 minutes) reached a
   verdict (FAIL) on the routed full-size design, with the own checks passing.
+- One `make signoff` of one commit (`322f07a`) from a clean clone beside the
+  locked limits, nothing pulled in (run closure-13), ran the changed flow to
+  its verdict with `lock` judged and every own check passing on its layout,
+  the SRAM registers at their pins included.
 - Locked limits with the frozen outline as a goal on the die area; the
   planned size is the frozen netlist's, with cells and area by unit in the
   specification (`make synth-units`). `signoff/pending` is empty.
@@ -94,50 +98,44 @@ Closed:
   the netlist through the gate-level bench.
 
 Open:
-- The flow changed after closure-9, at the stages where the base's misses
-  arose: clock wires are estimated on Metal4 at the tree stage, each SRAM's
-  registers are placed in front of its pins before global placement and held
-  there, gated clock branches are balanced after the tree, Metal3 is routed
-  globally at 0.4, and an ECO round that changes nothing keeps its routing
-  (record of runs cts-7 to closure-12). From a clean clone of `d6f7d51`
-  (run closure-12), the routed base read -1.230 ns extracted, against
-  -1.152 ns on the earlier flow, with TNS -11.99 against -15.72 ns, hold met
-  within 0.01 ns, and the two clock trees 0.05 ns apart where they had been
-  0.35 ns apart. The worst paths still end at `delay_b` registers in a pin
-  channel behind a detour round an SRAM row. The whole sign-off run on the
-  first ECO round's layout reads SIGNOFF FAIL: 28 checks pass (lock, DRC,
-  LVS, electrical, hold, IR drop 0.198%), setup misses by 0.604 ns on 4
-  endpoints of that group. Its own checks pass but for one SRAM address
-  register at 51.9 um from its pin (bar 50 um), which the ECO had resized;
-  the ECO now keeps those registers at their size. After the four ECO rounds of
-  the same `make signoff`, sign-off of the judged layout (`closure4`)
-  reads SIGNOFF FAIL: 29 checks pass (lock, DRC, LVS, electrical, hold
-  +0.083 ns, IR drop 0.198%, power 98.5 mW) and setup misses by 0.043 ns on
-  one rotator endpoint, so the base of the changed flow is not signed off. Its own checks pass but for the
-  same SRAM register at 51.9 um; clk skew is 0.518 ns at slow. The figures in the table
-  above are those of closure-9, on the earlier flow.
-- On the earlier flow, the four-round `make signoff` never ran as one command
-  from a clean checkout (closure-6 ran one round, rounds 2 to 4 followed one
-  by one).
-- The ECO revision (panel drop-out blanking): its specification, RTL patch,
-  model setting and bench (`make eco-bench`, twelve runs, and the function
-  checks of `signoff/mps_eco.toml`) are in `eco/`. The RTL patch loads every
-  flag at the end of its switch round from register outputs, with no bypass,
-  and passes `make eco-lint`, the twelve bench runs and the design, bench,
-  coverage and mutant checks of `make eco-function`. Its netlist patch on the
-  routed layout of closure-9 (variant `closure4`) (`make eco-blanking`, run eco-blanking-2) adds 54
-  cells and 16 diodes and moves, removes or resizes none. It passes equiv,
-  structure, frozen, parasitics and slack of sign-off, the scan shift check
-  and the own clock check. Setup at the slow corner is met by 0.005 ns,
-  against 0.024 ns on the base, because new wires couple to a rotator path.
-  Every new path has at least 0.787 ns of setup and 0.189 ns of hold slack,
-  and hold is met by 0.100 ns at the fast corner. The mean arrivals of the
-  two clocks are 0.099 ns apart at the slow corner, against the bar of
-  0.1 ns. The earlier patch's run eco-blanking-1
-  missed setup by 2.188 ns on its slot 0 bypass. The rest of the ECO's
-  sign-off and its hand-off views are not done, and no base of the changed
-  flow has been patched. The base's views were built and read back from
-  closure-9's layout, not yet from a layout of the changed flow.
+- No `make signoff` of one commit has yet given SIGNOFF PASS for the base of
+  the changed flow. Run closure-13 (`make signoff` of `322f07a` from a clean
+  clone beside the locked limits, nothing pulled in; record of closure-13)
+  routed the base, ran four ECO rounds, and its whole sign-off run on
+  `closure4` read SIGNOFF FAIL: 29 checks pass (lock, DRC, LVS, electrical,
+  hold +0.083 ns, IR drop, power 98.5 mW, record), and setup misses by
+  0.060 ns on 2 of 14,644 endpoints, rotator partial products whose capture
+  clock comes 0.3 ns before their launch clock. Every own check passes on it
+  (reset X, scan shift through six chains, floorplan with every SRAM register
+  within 42.6 um of its pin, clock trees, TopMetal2); `clk` skew is 0.516 ns
+  at slow.
+- One ECO round with useful skew at single registers on that layout (variant
+  `c13closure5`, run by hand at four threads: 20 registers with less than
+  0.1 ns of setup slack and 0.4 ns of room on their launched paths got a
+  delay cell at their clock pin) read setup +0.085 ns and hold +0.083 ns from
+  sign-off's extraction. Its whole sign-off run passed every check but DRC,
+  which had not finished when this was written, and its own checks all pass.
+  `make signoff` now runs that step as a
+  fifth round and judges `closure5` (commit `86d60d2`); that whole command has
+  not run, so the base is not signed off from one `make signoff`.
+- The figures in the table above are still those of closure-9, on the earlier
+  flow.
+- The ECO revision (panel drop-out blanking): specification, RTL patch, model
+  setting and bench (`make eco-bench`, twelve runs) are in `eco/`, and
+  `make signoff-eco` runs the netlist patch, the whole sign-off of
+  `signoff/mps_eco.toml` and the own checks on the base's judged layout.
+  On closure-12's layout, the first base of the changed flow (run
+  eco-blanking-3), the patch added 57 cells and 34 diodes and moved, removed
+  or resized none; the whole mps_eco sign-off run passed 28 checks (DRC, LVS,
+  equiv, frozen, gatesim, mutants, bench with the blanking run) and failed the
+  base's own setup endpoint (-0.043 ns) and `record`, which had no row of
+  mps_eco then (now recorded). Its own checks pass but for that base's one
+  SRAM register at 51.9 um, and its hand-off views (`make views-eco`, run
+  views-2) pass all 46 read-back items. The ECO has not yet run on a signed-off
+  base, and release 1.0 is not cut: no `make signoff` of one commit has built
+  both revisions to SIGNOFF PASS.
+- The base's views were built and read back from closure-9's layout, not yet
+  from a layout of the changed flow.
 - Two mutants of other draws than sign-off's default (seed 3) survive as
   equivalent: the reset of the correlator's `take_1` and an inversion of panel
   2's `live` state change nothing at the ports (tb/README.md gives the
@@ -173,8 +171,8 @@ are read from the PDK at run time.
 | `make eco-synth` | Synthesis of the patched sources of the ECO revision, as flow variant `blanking` |
 | `make eco-blanking` | The blanking netlist patch on a routed base (`ECO_SOURCE_DB`, `ECO_VARIANT`), its final report and GDS, the changed-cell count, sign-off's parasitics and the new paths' slack |
 | `make eco-check-cells` | Cells added, moved, removed and resized against the base; fails over `ECO_CELL_LIMIT` (300) |
-| `make signoff` | Both revisions from the sources: layout, four timing ECO rounds (variants `closure` to `closure4`, each with the parasitics that sign-off extracted from the one before), `signoff run signoff/mps.toml` on `closure4` and the own checks, then `make signoff-eco`; fails if any of them fails |
-| `make signoff-eco` | The ECO revision on `closure4`: `eco-synth`, `eco-blanking`, `signoff run signoff/mps_eco.toml` from the patched copy (`build/signoff/mps_eco`) and `make eco-own-checks` on its layout |
+| `make signoff` | Both revisions from the sources: layout, five timing ECO rounds (variants `closure` to `closure5`, each with the parasitics that sign-off extracted from the one before; the fifth also delays the clock of single registers near a setup miss), `signoff run signoff/mps.toml` on `closure5` and the own checks, then `make signoff-eco`; fails if any of them fails |
+| `make signoff-eco` | The ECO revision on `closure5`: `eco-synth`, `eco-blanking`, `signoff run signoff/mps_eco.toml` from the patched copy (`build/signoff/mps_eco`) and `make eco-own-checks` on its layout |
 | `make own-checks` | The own checks on the final layout: reset X, scan shift, floorplan and pins, clock trees at each corner and mode, TopMetal2 |
 | `make views` | Hand-off views of one revision in `MPS_VIEWS` (`build/views/base/` by default) |
 | `make views-eco` | Hand-off views of the ECO revision in `build/views/blanking/` and their read-back |
@@ -183,10 +181,13 @@ are read from the PDK at run time.
 | `make check-scan` | Shifts patterns through every scan chain of a netlist (`SCAN_DB=`) |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
-committed files. `make signoff` with one ECO round took 171 minutes on this
-machine (closure-6): detailed routing with antenna repair 58 minutes, the ECO
-round about 20 minutes, and the sign-off run 56 minutes, most of it DRC. Each
-further ECO round adds about 25 minutes and a parasitics run of 3.
+committed files. On this machine, run closure-13's `make signoff` took 4 hours
+29 minutes from synthesis to the end of the base's own checks: layout to GDS
+75 minutes (detailed routing with antenna repair 45), four ECO rounds 23 to 46
+minutes each with a parasitics run of 2 between them, the sign-off run 44
+minutes (most of it DRC) and the own checks 5. The fifth round adds about 25
+minutes, and `make signoff-eco` about two hours (patch and routing about 90
+minutes at four threads, sign-off run about 55).
 
 ## Layout of the repository
 
@@ -204,8 +205,10 @@ further ECO round adds about 25 minutes and a parasitics run of 3.
 | `doc/` | Specification, interface, design review, integration notes |
 | `runs/` | Run table and records |
 
-Figures in this file come from commit `efeb189` (RTL, synthesis and layout),
-with the ECO scripts of `a2fb1f8` (run closure-9); the earlier runs' figures in
-`runs/` name their commits. The landing checks (`bash .ci/run` on a clean
-clone) last ran in full on `e403cee` (12 minutes, passed); later commits change
-the README only.
+Figures in the table come from commit `efeb189` (RTL, synthesis and layout),
+with the ECO scripts of `a2fb1f8` (run closure-9); the figures under Status name
+their runs and commits (closure-13: `322f07a`; c13closure5: `322f07a` with the
+register skew of `86d60d2`; eco-blanking-3: `4bf2842`), and the earlier runs'
+figures in `runs/` name theirs. The landing checks (`bash .ci/run` on a clean
+clone) last ran in full on `86d60d2` (10 minutes, passed); later commits change
+the README and `runs/` only.
