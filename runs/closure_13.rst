@@ -133,11 +133,21 @@ estimated. Sign-off's extraction of the result::
     figures: period_ns=7.27 setup_slack_ns=0.08488 hold_slack_ns=0.083035
 
 The whole sign-off run of ``c13closure5``, in the closure-13 clone beside the
-locked limits at ``-j 12``, passed every check it had finished when this record
-was written: lock, design, bench, placement, structure, size, grid, antenna,
-coverage, macros, crossings, parasitics, electrical, equiv, slack (42 of 42),
+locked limits at ``-j 12``, took 48 minutes (DRC 2,853 s) and reads::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        42 of 42 items passed, 182 s
+    PASS  lvs          10 of 10 items passed, 928 s
+    PASS  drc          3 of 3 items passed, 2853 s
+    figures: ... cell_area_um2=9.7256e+05 wire_length_um=3.1678e+06 power_mw=98.59 period_ns=7.27
+             setup_slack_ns=0.08488 hold_slack_ns=0.083035 timed_endpoints=43358 ...
+    SIGNOFF PASS mps: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every check passed: lock, design, bench, placement, structure, size, grid,
+antenna, coverage, macros, crossings, parasitics, electrical, equiv, slack,
 corners, mutants, gatesim, exceptions, clocks, constrained, sdc, power, routing,
-IR drop, rtl and LVS. DRC had not finished, so the run has no verdict here.
+IR drop, rtl, LVS, DRC, goals and record. This layout is signed off, but it was
+reached by ``make signoff`` plus one round run by hand, not by one command.
 The own checks on ``c13closure5`` all pass: reset X, scan shift through all
 six chains, floorplan (SRAM registers within 43.1 um), clock trees at slow and
 fast in both modes (means 0.018 ns apart at slow, SRAM lead 1.326 ns) and

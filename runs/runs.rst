@@ -313,7 +313,7 @@ for completeness. Area is standard-cell area without macros.
      - 972,190
    * - c13closure5
      - ``322f07a`` and the register skew of ``86d60d2``
-     - one ECO round with useful skew at 20 registers on closure-13's ``closure4``, four threads; whole sign-off run (see the record)
+     - one ECO round with useful skew at 20 registers on closure-13's ``closure4``, four threads; whole sign-off run SIGNOFF PASS (30 checks, lock and DRC among them), own checks all pass
      - +0.085 (extracted)
      - 0.00
      - +0.083 (fast)

@@ -113,8 +113,9 @@ Open:
   `c13closure5`, run by hand at four threads: 20 registers with less than
   0.1 ns of setup slack and 0.4 ns of room on their launched paths got a
   delay cell at their clock pin) read setup +0.085 ns and hold +0.083 ns from
-  sign-off's extraction. Its whole sign-off run passed every check but DRC,
-  which had not finished when this was written, and its own checks all pass.
+  sign-off's extraction. Its whole sign-off run reads **SIGNOFF PASS** (30
+  checks, lock and DRC among them; power 98.6 mW), and its own checks all pass
+  (`clk` skew 0.572 ns at slow).
   `make signoff` now runs that step as a
   fifth round and judges `closure5` (commit `86d60d2`); that whole command has
   not run, so the base is not signed off from one `make signoff`.
