@@ -24,9 +24,11 @@ check-early:
 # the whole level from a clean checkout: the layout to GDS, five rounds of the timing ECO on the
 # routed database, each with the parasitics that sign-off extracted from the layout before it
 # (variants closure to closure5; the fifth also delays the clock of single registers with setup
-# misses, MPS_REGISTER_SKEW), the whole sign-off run in both modes on closure5, then the project's
-# own checks, then the ECO revision on closure5 (signoff-eco below); every step runs, and the target
-# fails if any of them fails
+# misses, MPS_REGISTER_SKEW), then on closure5 two branches side by side: the whole sign-off run in
+# both modes and the project's own checks, and the ECO revision (signoff-eco below, its output in
+# build/signoff-eco.log, printed at the end). Sign-off runs -j $(JOBS) and the ECO $(ECO_THREADS)
+# threads, so the two fit the machine's cores together. Every step runs, and the target fails if any
+# of them fails.
 SIGNOFF_OUT ?= build/signoff/mps
 MPS_ECO_ROUNDS = base:closure:0 closure:closure2:0 closure2:closure3:0 closure3:closure4:0 closure4:closure5:1
 
@@ -47,16 +49,20 @@ signoff: layout
 	  $(MAKE) eco-timing MPS_ECO_SOURCE=$$source MPS_ECO_VARIANT=$$variant MPS_ECO_SIGNOFF=$(CURDIR)/build/signoff/$$source-parasitics \
 	    MPS_REGISTER_SKEW=$$skew || status=1; \
 	done; \
+	mkdir -p build; \
+	$(MAKE) signoff-eco > build/signoff-eco.log 2>&1 & eco=$$!; \
 	$(SIGNOFF) --out $(SIGNOFF_OUT) -j $(JOBS) || status=1; \
 	$(MAKE) -k own-checks SIGNOFF_OUT=$(SIGNOFF_OUT) || status=1; \
-	$(MAKE) signoff-eco || status=1; \
+	wait $$eco || { echo "make signoff-eco failed"; status=1; }; \
+	echo "make signoff-eco, from build/signoff-eco.log:"; cat build/signoff-eco.log; \
 	exit $$status
 
 # The ECO revision on the base's judged layout (closure5): synthesis of the patched sources, the
 # netlist patch on the routed database, the revision's vectors in the patched copy (its bench
 # reads them), the whole sign-off run of signoff/mps_eco.toml from the
-# patched copy, and the own checks on the ECO's layout. `make signoff` runs it after the base,
-# whatever the base's verdict; every step runs, and the target fails if any of them fails.
+# patched copy, and the own checks on the ECO's layout. `make signoff` runs it beside the base's
+# sign-off once closure5 is written, whatever the base's verdict; every step runs, and the target
+# fails if any of them fails.
 ECO_SIGNOFF_OUT ?= build/signoff/mps_eco
 ECO_CHECKS_DIR ?= build/checks/eco
 
