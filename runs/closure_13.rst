@@ -1,5 +1,5 @@
 A whole ``make signoff`` of one commit from a clean clone (run closure-13), and useful skew at single registers
-==============================================================================================================
+===============================================================================================================
 
 Run closure-13 is ``make signoff`` of commit ``322f07a`` in a fresh ``git
 clone`` laid beside the locked limits, as CI's checkout is, with ``build/``
@@ -160,3 +160,39 @@ judges ``closure5`` (commit ``86d60d2``). That whole command has not run: the
 figures above come from closure-13's four rounds and one round run by hand
 at four threads, where ``make signoff`` routes the ECO at twelve, so its
 result can differ in detail.
+
+Hand-off views of c13closure5 (views-3)
+---------------------------------------
+
+Run views-3 wrote the base's hand-off views from ``c13closure5``, the first
+layout of the changed flow to read SIGNOFF PASS, with ``make views`` and read
+them back with ``make views-check`` of commit ``19c3989``: the routed
+database, GDS and netlist of ``c13closure5``, the three corners' parasitics of
+its whole sign-off run, and the pin file of closure-13's floorplan::
+
+    make views MPS_VIEWS=$V MPS_VIEW_SOURCE=$E/results/ihp-sg13g2/mps/c13closure5 \
+      MPS_VIEW_SIGNOFF=$R/signoff/c13closure5 MPS_VIEW_FLOORPLAN=$R/flow/floorplan
+    make views-check (same variables)
+
+``$R`` is closure-13's build folder, ``$E`` the flow folder of the scratch
+build where the round ran, and ``$V`` a scratch folder. ``make views`` took
+2 minutes and ``make views-check`` 20, the gate-level AXI run included. All
+46 read-back items pass, as for closure-9's views (views-1) and the ECO
+revision's (views-2); the lines of ``views_check.txt``, abridged::
+
+    PASS lef.pin_order: west to east beam_h_i[19] ... scan_out[0]
+    PASS lef.supply.VDD: POWER in the LEF with 81 shapes on TopMetal1, layout POWER with 81 shapes
+    PASS lef.free.TopMetal2: 0 obstructions or pin shapes on TopMetal2
+    PASS pins.layout: 346 of 346 pins placed as in the layout
+    PASS liberty.slow.arcs: 128 arcs at 32 ports, largest difference 1.1 ps against a tolerance of 5.0 ps, 0 outside or missing
+    note liberty.slow.ocv: the derates of the SDC move the flat arcs by up to 229.9 ps from the model
+    PASS sdc.func.slow.setup: worst slack 0.0849 ns, sign-off 0.0849 ns
+    PASS sdc.func.fast.hold: worst slack 0.0978 ns, sign-off 0.0978 ns
+    PASS sdc.shift.fast.hold: worst slack 0.0830 ns, sign-off 0.0830 ns
+    PASS gds.outline: 1 boundary shapes on 189/4 at (0,0;2115360,1409940), LEF outline (0,0;2115360,1409940)
+    PASS gds.pin_labels: 348 of 348 LEF pins labelled inside their own shapes
+    PASS netlist.bench +test=axi: 6790 cycles in 150 s
+    46 passed, 0 failed
+
+The views themselves stay in the scratch folder: the base views of the release
+come from the layout of one ``make signoff`` (see its record).

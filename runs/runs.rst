@@ -321,6 +321,16 @@ for completeness. Area is standard-cell area without macros.
      - 0
      - 
      - 
+   * - views-3
+     - ``19c3989``
+     - hand-off views of ``c13closure5`` (``make views``) and their read-back (``make views-check``): 46 of 46 items pass
+     - +0.085 (SDC view, slow)
+     - 
+     - +0.083 (fast, shift)
+     - 
+     - 
+     - 
+     - 
 
 Records
 -------
@@ -338,4 +348,4 @@ Records
 - Timing from the tree stage, and a whole ``make signoff`` (cts-7 to closure-12)
 - Hand-off views of the closure-9 layout (views-1)
 - Blanking ECO on the routed base (eco-blanking-1 to eco-blanking-3, views-2)
-- A whole ``make signoff`` of one commit, and useful skew at single registers (closure-13, c13closure5)
+- A whole ``make signoff`` of one commit, and useful skew at single registers (closure-13, c13closure5, views-3)
