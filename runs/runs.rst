@@ -332,6 +332,17 @@ for completeness. Area is standard-cell area without macros.
      - 
      - 
 
+   * - closure-14
+     - ``19c3989``
+     - ``make signoff`` from a clean clone beside the locked limits, nothing pulled in; five ECO rounds, whole sign-off run on ``closure5``: SIGNOFF PASS (30 checks, lock and DRC among them), own checks all pass; the ECO revision beside it
+     - +0.085 (extracted)
+     - 0.00
+     - +0.083 (fast)
+     - 0
+     - 0
+     - 56,302
+     - 972,558
+
 Records
 -------
 
@@ -349,3 +360,4 @@ Records
 - Hand-off views of the closure-9 layout (views-1)
 - Blanking ECO on the routed base (eco-blanking-1 to eco-blanking-3, views-2)
 - A whole ``make signoff`` of one commit, and useful skew at single registers (closure-13, c13closure5, views-3)
+- Release run: one ``make signoff`` of commit ``19c3989`` (closure-14)

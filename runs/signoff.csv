@@ -7,14 +7,14 @@ mps,core_area_um2,2.85383e+06
 mps,die_area_um2,2.98253e+06
 mps,excepted_endpoints,10
 mps,exceptions,7
-mps,hold_slack_ns,0.099687
+mps,hold_slack_ns,0.083035
 mps,max_delays_ns,15
 mps,period_ns,7.27
-mps,power_mw,97.8538
-mps,setup_slack_ns,0.02388
+mps,power_mw,98.5898
+mps,setup_slack_ns,0.08488
 mps,synth_cells,85117
 mps,timed_endpoints,43358
-mps,wire_length_um,3.10915e+06
+mps,wire_length_um,3.16781e+06
 mps_eco,bench_beam_interval_cycles,4
 mps_eco,bench_cycles,8434
 mps_eco,bench_latency_cycles,14
