@@ -58,7 +58,8 @@ yet been made are marked as to come.
        ``LANES`` sets only the rotators. At 2 and 3 the hub paces its data
        beats over a 16-cycle frame.
      - The floorplan check of 346 pins in the customer's order, in CI and on
-       the final layout (run closure-9). ``+test=workload`` at ``LANES = 4``.
+       the final layout (runs closure-9 and closure-14). ``+test=workload`` at
+       ``LANES = 4``.
    * - Software rewrites the 128-bit reference in four writes and a trigger
        falls between two of them. The pulse correlates against a mixed
        reference, and every channel gets a wrong phase.
@@ -77,7 +78,7 @@ yet been made are marked as to come.
        freely.
      - ``+test=core_reset``, ``+test=axi_reset`` and ``+test=both_resets``,
        asserting the resets during a status read and during a copy. Sign-off
-       timing and crossings of the reset paths (run closure-9).
+       timing and crossings of the reset paths (runs closure-9 and closure-14).
    * - At 52% utilization the core is about 1,920 um wide, but the planned
        SRAM field needed 2,027 um with four columns and channels of 80 and
        60 um.
@@ -96,7 +97,8 @@ yet been made are marked as to come.
        before the address and write registers at the slow corner. Up to 700
        delay cells are budgeted for the rest.
      - The own clock check on the final layout (SRAM clock 1.368 ns early at
-       the slow corner) and sign-off hold at every corner (run closure-9)
+       the slow corner in run closure-9, 1.326 ns in run closure-14) and
+       sign-off hold at every corner (runs closure-9 and closure-14)
    * - At ``LANES = 2`` the round wait is seven cycles, and the latency grows
        from 14 to 18 cycles, with no room left for a routing stage.
      - Minor
@@ -120,8 +122,8 @@ yet been made are marked as to come.
      - Minor
      - Every AXI output comes from an ``axi_clk`` register, and every AXI
        input lands in one first.
-     - ``+test=axi``. Sign-off timing of the ``s_axi_`` ports (run
-       closure-9).
+     - ``+test=axi``. Sign-off timing of the ``s_axi_`` ports (runs
+       closure-9 and closure-14).
    * - A 3:2 core with margins of 17.5 um gives a die with a ratio of 1.484.
      - Minor
      - The die is 3:2, and the core is the die less its margins.
@@ -131,7 +133,11 @@ yet been made are marked as to come.
      - Minor
      - The base design has no cell for the ECO alone. Each channel's read
        select is its own net, and the pin channels keep free sites.
-     - The ECO run, within 300 added or moved cells (to come)
+     - The ECO runs, within 300 added or moved cells: eco-blanking-3 (57
+       cells and 34 antenna diodes added) and closure-14 (57 cells and 18
+       diodes added), none moved, removed or resized in either (the own
+       count in both; sign-off's ``frozen`` and ``goals`` checks in
+       eco-blanking-3).
    * - A panel whose marker is missing switches to the read address written at
        its last marker. When the pulse interval is not a multiple of 256
        rounds, that address is stale and the panel is misaligned.
@@ -257,4 +263,4 @@ Cases worked that showed no fault:
 
 The review did not cover static timing, area, the scan shift simulation or
 the gate-level bench of the change. Those are covered by the sign-off and own
-checks of runs closure-6 to closure-9.
+checks of runs closure-6 to closure-9, and of run closure-14.

@@ -54,8 +54,9 @@ The block is signed off against its own static drop limit, given under Power
 grid in the specification, measured from its TopMetal1 straps. In a hierarchy
 the drops of the levels add, so the chip grid needs its own share on top of the
 block's, and the two shares together must fit the chip's supply budget. On
-the bench workload the block drew 97.9 mW and dropped 0.215% of the supply
-(2.58 mV) from its straps (run closure-9), against its limit of 3% per rail.
+the bench workload the base block drew 98.6 mW and dropped 0.195% of the
+supply (2.34 mV) from its straps (run closure-14), against its limit of 3% per
+rail.
 
 Port budgets
 ------------

@@ -765,7 +765,7 @@ Placed cells, with scan, clock tree, hold and tie cells  30,000 to 36,000     ab
 
 The synthesized figures are those of the flat synthesis that the flow runs
 (run synth-6). The placed count is that of the routed layouts (56,355 in run
-closure-9). The cells and area by unit below come from a hierarchical
+closure-9, 56,302 in run closure-14). The cells and area by unit below come from a hierarchical
 synthesis of the same RTL with the same settings (``make synth-units``, run
 synth-7), which cannot share logic across units and so gives 8% more cells
 than the flat one. ABC's buffers and the SRAM macros are left out. Each
