@@ -124,12 +124,76 @@ The base revision is signed off from this one command.
 ECO revision
 ------------
 
-``make signoff-eco`` started at 05:04, beside the base's sign-off run. When
-this part of the record was written it had synthesized the patched sources
-(1.5 minutes), patched the netlist on ``closure5`` and routed it (about an
-hour at four threads): 57 cells and 18 antenna diodes added, none moved,
-removed or resized (``PASS 75 cells added, moved, removed or resized, within
-the limit of 300``), and was extracting the ECO layout's parasitics. Its
-sign-off run and own checks had not run yet; their result is added below
-when the command ends.
+``make signoff-eco`` started at 05:04, beside the base's sign-off run:
+synthesis of the patched sources (1.5 minutes), the netlist patch on
+``closure5`` with incremental routing, antenna repair and fill (57 minutes at
+four threads), its report and GDS (4), the changed-cell count, sign-off's
+parasitics of the ECO layout and the slack of the new paths (6), the
+revision's vectors in the patched copy, and from 06:12 the whole mps_eco
+sign-off run. The patch added 57 cells and 18 antenna diodes and moved,
+removed or resized none::
 
+    PASS 75 cells added, moved, removed or resized, within the limit of 300
+    slow  setup WNS   0.070 ns  TNS      0.00 ns  hold WNS   0.272 ns  TNS      0.00 ns
+    fast  setup WNS   3.308 ns  TNS      0.00 ns  hold WNS   0.066 ns  TNS      0.00 ns
+    report: 57 output pins of the patch
+
+The new paths' least setup slack is +0.618 ns (``eco_blank_gate_4_0/Y`` and
+``eco_blank_buffer_21/X``).
+
+``signoff run signoff/mps_eco.toml --release`` was started by hand from the
+patched copy once the command's own mps_eco run had begun (``-j 3``, its own
+output folder ``build/signoff/mps_eco-release``), and ended at 06:52::
+
+    PASS  frozen       7 of 7 items passed, 306 s
+    PASS  slack        42 of 42 items passed, 653 s
+    PASS  drc          3 of 3 items passed, 1451 s
+    PASS  lvs          10 of 10 items passed, 1541 s
+    PASS  goals        8 of 8 items passed, 0 s
+    FAIL  record       13 of 14 items passed, 0 s
+          fail listed: 5 figures are not in runs/signoff.csv (--record writes them): cell_area_um2,
+          core_area_um2, die_area_um2, eco_cells_changed, timed_endpoints
+    figures: ... synth_cells=84963 cell_area_um2=9.7382e+05 wire_length_um=3.1888e+06 power_mw=98.741
+             period_ns=7.27 setup_slack_ns=0.069811 hold_slack_ns=0.083096 timed_endpoints=43406 ...
+    SIGNOFF FAIL mps_eco (not signed off): 29 passed; failed: record;
+          not applicable: lock, rebuilt, levels, faults
+
+Every check of the design passed; ``record`` failed because the rows of
+mps_eco in ``runs/signoff.csv`` were written by a ``--record`` run limited
+with ``--only`` (on the layout of run eco-blanking-3), which left out five of
+the figures that a whole run gives. ``lock`` is not applicable because the
+patched copy in the build folder does not lie beside the locked limits; its
+limits file is the repository's byte for byte (``cmp``), which the base's
+``lock`` judged.
+
+Base views (views-4) and the release run of the base configuration
+------------------------------------------------------------------
+
+Started by hand in the clone once the base's own checks had ended (see the
+top of this record), beside the ECO branch:
+
+- ``make views`` and ``make views-check`` with their defaults, which take
+  ``closure5``, the parasitics of ``build/signoff/mps`` and the build's
+  floorplan, into ``build/views/base``: views in 2 minutes, read-back in 21.
+  All 46 read-back items pass, among them::
+
+      PASS lef.pin_order: west to east beam_h_i[19] ... scan_out[0]
+      PASS pins.layout: 346 of 346 pins placed as in the layout
+      PASS liberty.slow.arcs: 128 arcs at 32 ports, largest difference 1.1 ps against a tolerance of 5.0 ps, 0 outside or missing
+      PASS sdc.func.slow.setup: worst slack 0.0849 ns, sign-off 0.0849 ns
+      PASS sdc.shift.fast.hold: worst slack 0.0830 ns, sign-off 0.0830 ns
+      PASS gds.pin_labels: 348 of 348 LEF pins labelled inside their own shapes
+      PASS netlist.bench +test=axi: 6790 cycles in 156 s
+      46 passed, 0 failed
+
+  The netlist, the LEF abstract and the three Liberty models are byte for
+  byte those of views-3 (``c13closure5``); the SPEF files differ only in
+  their ``*DATE`` line, and the GDS, of the same size, in 1,230 bytes, which
+  were not examined further.
+- ``signoff run signoff/mps.toml --release --out build/signoff/mps-release
+  -j 4`` on the same layout: **SIGNOFF PASS**, 30 checks, nothing open
+  (``release: true`` in its report), in 24 minutes. Its DRC notes that a
+  release of over 10,000 cells leaves out the kit's extra rules; the plain
+  run above printed no such note and so, as the command's help on its decks
+  says, ran them. Both runs note that the kit's density rules were not
+  checked (the configuration does not ask for them).

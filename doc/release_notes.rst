@@ -1,0 +1,90 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+Release 1.0 of the multi-panel synchronizer is commit ``19c3989``. Its
+``make signoff`` ran once, from a clean clone of that commit laid beside the
+locked limits as CI's checkout is, with nothing pulled in (run closure-14 in
+the run records). The commits after it add the records of that run and the
+documents, and change no file that ``make signoff`` reads but the recorded
+figures in ``runs/signoff.csv``, which its ``--record`` run on the same
+layout wrote.
+
+Contents
+~~~~~~~~
+
+- Two revisions of one flat block, ``mps``, on IHP SG13G2 at 137.5 MHz: the
+  base, and the ECO revision ``mps_eco``, which adds panel drop-out blanking.
+  Both have the same outline, pins, pin order, macros, supply straps and clock
+  tree, and can replace each other in the chip floorplan.
+- The RTL of the base, frozen at ``efeb189``, its reference model, the
+  self-checking testbench (eleven runs) and the generator of its vectors.
+- The ECO revision as a patch on the RTL, the model and the bench (``eco/``),
+  which make applies to a copy; its bench adds the blanking run.
+- Constraints for the ``func`` and ``shift`` modes.
+- The flow from RTL to GDS (OpenROAD-flow-scripts with the project's Tcl
+  hooks and Python floorplan generator), the five-round timing ECO on the
+  routed database, and the netlist patch of the ECO revision on the base's
+  routed database.
+- The sign-off configurations ``signoff/mps.toml`` and
+  ``signoff/mps_eco.toml`` with the locked limits, and the project's own
+  checks: four-state reset, scan shift through all six chains, floorplan and
+  pins with the SRAM register distances, clock trees at both corners in both
+  modes, TopMetal2, and the ECO's count of added, moved, removed and resized
+  cells.
+- Hand-off views of each revision, written by ``make views`` and
+  ``make views-eco`` and read back by ``make views-check``: GDS, Verilog
+  netlist, LEF abstract, Liberty models at the slow, typical and fast corners,
+  SPEF at each corner, the SDC of both modes and the pin file. The
+  integration notes say how to use them.
+
+State
+~~~~~
+
+Release 1.0 is not signed off.
+
+- Base, ``signoff/mps.toml``: SIGNOFF PASS from ``make signoff`` (30 checks,
+  ``lock`` judged against the locked limits), and SIGNOFF PASS from
+  ``signoff run --release`` on the same layout, with nothing open. Every own
+  check passes. Setup +0.085 ns at the slow corner, hold +0.083 ns, 98.6 mW,
+  static drop 0.195%. The views were built and read back (46 of 46 items).
+- ECO revision, ``signoff/mps_eco.toml``: the release run fails ``record``
+  alone (29 checks pass): ``runs/signoff.csv`` lacks five of its figures,
+  since its rows were written by a run limited with ``--only``. Setup
+  +0.070 ns, hold +0.083 ns, 98.7 mW, 75 cells changed (57 cells, 18 antenna
+  diodes), none moved or removed. Its views have not been built from this
+  run.
+
+Known misses
+~~~~~~~~~~~~
+
+- The DRC runs leave the kit's density rules out: the sign-off
+  configurations do not ask for them, and the release runs also leave out the
+  kit's extra rules, which the plain runs apply. The layout has the flow's
+  fill, but its density has not been judged.
+- The ECO revision's ``lock`` check is not applicable: its sign-off runs from
+  the patched copy in the build folder, which does not lie beside the locked
+  limits. That copy's limits file is the repository's, byte for byte, which
+  the base's ``lock`` check judged.
+- The base's setup margin (+0.085 ns) comes from the timing ECO on the routed
+  database, not from the stages before it: the routed base reads -1.230 ns
+  extracted, and five rounds, the last with useful skew at 20 registers,
+  bring it to the margin. The ``clk`` skew of 0.572 ns at slow includes those
+  delays.
+- Two mutants of other draws than sign-off's default survive as equivalent
+  (the reset of the correlator's ``take_1`` and an inversion of panel 2's
+  ``live`` state); the reasoning is in the testbench's notes, and the proofs
+  of it were scratch runs that are not in the repository.
+- The reset X check sees a missing reset only on a flop that holds its own
+  value.
+- Synthesis maps adders as ripple carries; the placed size is about 56,000
+  cells, over the requirements' estimate of 34,000 made before trial
+  synthesis, since only four rotator lanes give the throughput.
+- The Liberty models carry no on-chip variation: the SDC's 5% derate moves the
+  block's port timing by up to 0.23 ns at the slow corner (integration notes,
+  Timing models).
+- The read-back of the views runs the gate-level bench with the AXI test
+  alone (``MPS_VIEW_BENCH_RUNS`` runs all eleven, which this release did
+  not).

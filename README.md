@@ -97,8 +97,11 @@ Closed:
   `make views-check` (LEF and pin file against the layout, the Liberty models
   at three corners against flat timing, both SDC views with the SPEF views
   against sign-off's slacks, GDS against LEF, the netlist through the
-  gate-level bench): 46 of 46 items pass on closure-9's layout (views-1) and
-  on `c13closure5`, the layout that closure-14 repeats (views-3).
+  gate-level bench): 46 of 46 items pass on closure-14's `closure5` (views-4,
+  in its build folder), as on closure-9's layout (views-1) and on
+  `c13closure5` (views-3).
+- `signoff run signoff/mps.toml --release` on closure-14's layout reads
+  SIGNOFF PASS with nothing open (30 checks).
 - The ECO revision (panel drop-out blanking): specification, RTL patch, model
   setting and bench (`make eco-bench`, twelve runs) in `eco/`; the netlist
   patch on the routed base (`make eco-blanking`), its sign-off configuration
@@ -106,17 +109,23 @@ Closed:
   46 of 46 items on closure-12's layout, run views-2).
 
 Open:
-- The ECO revision on the signed-off base: run closure-14's `make signoff`
-  goes on to build it on `closure5` (`make signoff-eco`); at the commit of
-  these figures that part had not ended, so the ECO revision has no verdict on
-  this base and the whole command has no exit status yet. On closure-12's
-  layout (run eco-blanking-3) the patch added 57 cells and 34 diodes and
-  moved, removed or resized none, and the mps_eco sign-off run failed only on
-  that base's setup endpoint (-0.043 ns) and on `record`, which had no row
-  then.
-- Release 1.0 is not cut: it needs both revisions' verdicts from one
-  `make signoff`, `signoff run --release` on both configurations, the views of
-  both revisions from that run, and the release notes.
+- The ECO revision on the signed-off base is not signed off. Run closure-14's
+  `make signoff` built it on `closure5` (57 cells and 18 antenna diodes added,
+  none moved, removed or resized; setup +0.070 ns, hold +0.083 ns). Its
+  `signoff run --release` from the patched copy failed only `record` (29
+  checks pass, DRC, LVS, `frozen`, `goals` and slack among them): the rows of
+  mps_eco in `runs/signoff.csv` came from a `--record` run limited with
+  `--only` and lack five figures of a whole run. The command's own mps_eco run
+  reads the same file, and its verdict is in the closure-14 record. `lock` is
+  not applicable to mps_eco, whose sign-off runs from the patched copy in the
+  build folder; that copy's limits file is the repository's, byte for byte.
+- Release 1.0 is not signed off: `make signoff` of `19c3989` gives SIGNOFF
+  PASS and a passing release run for the base, but not for the ECO revision
+  (see `doc/release_notes.rst`), and the ECO revision's views have not been
+  built from that run.
+- The DRC runs leave out the kit's density rules (the configurations do not
+  ask for them), and the release runs also its extra rules, which the plain
+  runs apply.
 - Two mutants of other draws than sign-off's default (seed 3) survive as
   equivalent: the reset of the correlator's `take_1` and an inversion of panel
   2's `live` state change nothing at the ports (tb/README.md gives the
