@@ -158,13 +158,35 @@ output folder ``build/signoff/mps_eco-release``), and ended at 06:52::
     SIGNOFF FAIL mps_eco (not signed off): 29 passed; failed: record;
           not applicable: lock, rebuilt, levels, faults
 
-Every check of the design passed; ``record`` failed because the rows of
+The command's own mps_eco run (``-j 8``, ``build/signoff/mps_eco``) ended
+at 07:02 with the same verdict, DRC with the kit's extra rules in 3,002 s::
+
+    PASS  drc          3 of 3 items passed, 3002 s
+    FAIL  record       13 of 14 items passed, 0 s
+          fail listed: 5 figures are not in runs/signoff.csv (--record writes them): cell_area_um2,
+          core_area_um2, die_area_um2, eco_cells_changed, timed_endpoints
+    SIGNOFF FAIL mps_eco (not signed off): 29 passed; failed: record; not applicable: lock, rebuilt, levels, faults
+
+In both runs every check of the design passed; ``record`` failed because the rows of
 mps_eco in ``runs/signoff.csv`` were written by a ``--record`` run limited
 with ``--only`` (on the layout of run eco-blanking-3), which left out five of
 the figures that a whole run gives. ``lock`` is not applicable because the
 patched copy in the build folder does not lie beside the locked limits; its
 limits file is the repository's byte for byte (``cmp``), which the base's
 ``lock`` judged.
+
+The own checks on the ECO layout (``make -k eco-own-checks``) all pass:
+reset X of the patched RTL; scan shift through all six chains with the eight
+flag flops (chains of 345, 1,313, 1,318, 1,313, 1,316 and 1,313, all 6,918
+scan cells in a chain, 4,002 of 4,002 bits out of each); the floorplan check
+(23 items, SRAM registers as in the base); the clock trees at slow and fast in
+both modes (``clk`` 6,575 registers, skew 0.575 ns at slow and 0.233 ns at
+fast, largest fanout 8 on ``clknet_leaf_458_clk_regs``, a leaf that took two
+flags; means 0.015 ns apart at slow); TopMetal2 empty.
+
+``make signoff`` ended at 07:07 after 5 hours 39 minutes, with exit status 2:
+``make signoff-eco failed`` for the ECO branch, whose sign-off run failed
+``record``. Everything else passed.
 
 Base views (views-4) and the release run of the base configuration
 ------------------------------------------------------------------

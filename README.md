@@ -116,7 +116,8 @@ Open:
   checks pass, DRC, LVS, `frozen`, `goals` and slack among them): the rows of
   mps_eco in `runs/signoff.csv` came from a `--record` run limited with
   `--only` and lack five figures of a whole run. The command's own mps_eco run
-  reads the same file, and its verdict is in the closure-14 record. `lock` is
+  gave the same verdict, so `make signoff` of `19c3989` ended with exit
+  status 2 after 5 hours 39 minutes; the ECO's own checks all pass. `lock` is
   not applicable to mps_eco, whose sign-off runs from the patched copy in the
   build folder; that copy's limits file is the repository's, byte for byte.
 - Release 1.0 is not signed off: `make signoff` of `19c3989` gives SIGNOFF
@@ -201,6 +202,6 @@ them (see the closure-14 record for its times).
 Figures in the table come from run closure-14, `make signoff` of commit
 `19c3989` (RTL of `efeb189`); the figures under Status name their runs and
 commits, and the earlier runs' figures in `runs/` name theirs. The landing
-checks (`bash .ci/run` on a clean clone) last ran in full on `e27fbe2`
-(11 minutes, passed); later commits change the README, `doc/` and `runs/`
+checks (`bash .ci/run` on a clean clone) last ran in full on `e9e0aae`
+(12 minutes, passed); later commits change the README, `doc/` and `runs/`
 only.
