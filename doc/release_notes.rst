@@ -43,27 +43,39 @@ Contents
 State
 ~~~~~
 
-Release 1.0 is not signed off.
+Release 1.0 is not signed off from one command. Both revisions pass
+``signoff run --release`` on the layouts that one ``make signoff`` of
+``19c3989`` built, but that command's own verdict for the ECO revision was
+FAIL on ``record`` alone.
 
 - Base, ``signoff/mps.toml``: SIGNOFF PASS from ``make signoff`` (30 checks,
   ``lock`` judged against the locked limits), and SIGNOFF PASS from
   ``signoff run --release`` on the same layout, with nothing open. Every own
   check passes. Setup +0.085 ns at the slow corner, hold +0.083 ns, 98.6 mW,
-  static drop 0.195%. The views were built and read back (46 of 46 items).
-- ECO revision, ``signoff/mps_eco.toml``: the release run fails ``record``
-  alone (29 checks pass): ``runs/signoff.csv`` lacks five of its figures,
-  since its rows were written by a run limited with ``--only``. Setup
-  +0.070 ns, hold +0.083 ns, 98.7 mW, 75 cells changed (57 cells, 18 antenna
-  diodes), none moved or removed. Its views have not been built from this
-  run.
+  static drop 0.195%. Views built and read back: 46 of 46 items.
+- ECO revision, ``signoff/mps_eco.toml``: 57 cells and 18 antenna diodes
+  added, none moved, removed or resized. The sign-off run within ``make
+  signoff`` failed ``record`` alone (29 checks pass): ``runs/signoff.csv``
+  lacked five of its figures, since its rows had been written by a run
+  limited with ``--only``. A whole ``--record`` run on the same layout wrote
+  them, and ``signoff run --release`` then read SIGNOFF PASS with nothing
+  open. Every own check passes. Setup +0.070 ns, hold +0.083 ns, 98.7 mW.
+  Views built and read back: 46 of 46 items, and the blanking test passes on
+  its netlist.
+- To sign the release off from one command, ``make signoff`` of a commit that
+  holds the complete rows is to run once more from a clean clone.
 
 Known misses
 ~~~~~~~~~~~~
 
-- The DRC runs leave the kit's density rules out: the sign-off
-  configurations do not ask for them, and the release runs also leave out the
-  kit's extra rules, which the plain runs apply. The layout has the flow's
-  fill, but its density has not been judged.
+- No metal or active fill: the flow inserts filler cells only, and the
+  sign-off configurations do not ask for the kit's density rules, so the DRC
+  runs of the release leave them out (the release runs also the kit's extra
+  rules, which the plain runs apply). A scratch DRC run with the density rules
+  fails 12 of them on the base layout: the global minimum densities of Activ,
+  Metal1 to Metal5, TopMetal1 and TopMetal2, and Metal2 to Metal5 coverage in
+  800 um windows. TopMetal2 stays empty for the chip's grid, so its density
+  rule cannot be met inside the block.
 - The ECO revision's ``lock`` check is not applicable: its sign-off runs from
   the patched copy in the build folder, which does not lie beside the locked
   limits. That copy's limits file is the repository's, byte for byte, which

@@ -219,3 +219,80 @@ top of this record), beside the ECO branch:
   run above printed no such note and so, as the command's help on its decks
   says, ran them. Both runs note that the kit's density rules were not
   checked (the configuration does not ask for them).
+
+ECO revision's views (views-5)
+------------------------------
+
+Started by hand in the clone after ``make signoff`` had ended: ``make views``
+and ``make views-check`` with ``MPS_VIEWS=build/views/blanking``,
+``MPS_VIEW_SOURCE`` the ECO layout (variant ``blanking``),
+``MPS_VIEW_SIGNOFF=build/signoff/mps_eco`` and the patched copy as the bench's
+root, which is what ``make views-eco`` runs after writing the revision's
+vectors; the vectors were already there, and ``make views-eco`` itself would
+have laid the patched copy anew under the sign-off run then reading it. Views
+in 2 minutes, read-back in 21; all 46 items pass, among them::
+
+    PASS lef.pin_order: west to east beam_h_i[19] ... scan_out[0]
+    PASS pins.layout: 346 of 346 pins placed as in the layout
+    PASS liberty.slow.arcs: 128 arcs at 32 ports, largest difference 1.1 ps against a tolerance of 5.0 ps, 0 outside or missing
+    PASS sdc.func.slow.setup: worst slack 0.0698 ns, sign-off 0.0698 ns
+    PASS sdc.shift.fast.hold: worst slack 0.0831 ns, sign-off 0.0831 ns
+    PASS gds.pin_labels: 348 of 348 LEF pins labelled inside their own shapes
+    PASS netlist.bench +test=axi: 6790 cycles in 165 s
+    46 passed, 0 failed
+
+The gate-level build of these views also ran the blanking test by hand, from
+the patched copy (``Vmps_tb +test=blanking +period_ns=7.27``): ``BENCH PASS``,
+5,555 beam samples, 23,396 cycles, beam interval 4.00 and latency 14 cycles,
+as on the RTL, in 637 s.
+
+The ECO revision's record
+-------------------------
+
+``signoff run signoff/mps_eco.toml --record`` (whole, ``-j 10``, output
+``build/signoff/mps_eco-record``) on the same ECO layout, from the patched
+copy, after ``make signoff`` had ended::
+
+    PASS  drc          3 of 3 items passed, 2997 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS mps_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+Its 17 rows of mps_eco replace the 12 of eco-blanking-3 in
+``runs/signoff.csv`` (setup +0.069811 ns, hold +0.083096 ns, 98.74 mW,
+973,818 um2 of cells, 43,406 timed endpoints, and ``eco_cells_changed`` 57:
+sign-off counts the patch's cells without the 18 antenna diodes, which the own
+count includes). The copy's rows of mps, still closure-9's, were not taken.
+
+``signoff run signoff/mps_eco.toml --release`` once more (``-j 10``, output
+``build/signoff/mps_eco-release2``), comparing against those rows::
+
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    PASS  drc          3 of 3 items passed, 892 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS mps_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+The ECO layout of closure-14 thus passes a release run with nothing open. It
+was not signed off by ``make signoff`` itself, whose mps_eco run had failed
+``record``.
+
+The kit's density rules (a scratch run)
+---------------------------------------
+
+Every DRC run above notes ``density was not checked``: the configurations do
+not set ``density`` under ``[decks]``. A scratch copy of ``signoff/mps.toml``
+with ``density = true`` added, run with ``--only drc -j 3`` on the base's
+``closure5`` (58 minutes), fails 12 density rules::
+
+    FAIL  drc          3 of 15 items passed, 3475 s
+          fail rule/AFil.g: 1 of '5.6. AFil.g: Min. global Activ density [%]: 35.00.'
+          fail rule/M1.j ... M5.j: Min. global Metal1 to Metal5 density [%]: 35.00 (one each)
+          fail rule/M2Fil.h ... M5Fil.h: Metal2 to Metal5 and filler coverage in any 800 x 800 um2
+               area [%]: 25.00 (15, 14, 13 and 15 windows)
+          fail rule/TM1.c: Min. global TopMetal1 density [%]: 25.00.
+          fail rule/TM2.c: Min. global TopMetal2 density [%]: 25.00.
+
+The flow inserts filler cells but no metal or active fill, so no layer
+reaches the kit's minimum densities. TopMetal2 is to stay empty for the
+chip's grid, so TM2.c cannot be met inside the block. Both revisions are open
+on this until the flow inserts fill (or the chip's fill is agreed to cover
+the block), and the configurations ask for the density rules.

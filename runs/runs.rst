@@ -334,7 +334,7 @@ for completeness. Area is standard-cell area without macros.
 
    * - closure-14
      - ``19c3989``
-     - ``make signoff`` from a clean clone beside the locked limits, nothing pulled in; five ECO rounds, whole sign-off run on ``closure5``: SIGNOFF PASS (30 checks, lock and DRC among them), own checks all pass; the ECO revision beside it (75 cells changed, mps_eco SIGNOFF FAIL on record alone, 29 pass; its own checks pass); release run of mps PASS, views-4 46 of 46
+     - ``make signoff`` from a clean clone beside the locked limits, nothing pulled in; five ECO rounds, whole sign-off run on ``closure5``: SIGNOFF PASS (30 checks, lock and DRC among them), own checks all pass; the ECO revision beside it (75 cells changed, mps_eco SIGNOFF FAIL on record alone, 29 pass; its own checks pass); release run of mps PASS, views-4 46 of 46; after it a whole --record run of mps_eco and its release run PASS, views-5 46 of 46; a scratch DRC with the density rules fails 12 of them
      - +0.085 (extracted)
      - 0.00
      - +0.083 (fast)

@@ -102,6 +102,9 @@ Closed:
   `c13closure5` (views-3).
 - `signoff run signoff/mps.toml --release` on closure-14's layout reads
   SIGNOFF PASS with nothing open (30 checks).
+- The ECO revision on the signed-off base: `signoff run signoff/mps_eco.toml
+  --release` on the ECO layout of closure-14 reads SIGNOFF PASS with nothing
+  open, and every own check passes on it (see Open for how it was reached).
 - The ECO revision (panel drop-out blanking): specification, RTL patch, model
   setting and bench (`make eco-bench`, twelve runs) in `eco/`; the netlist
   patch on the routed base (`make eco-blanking`), its sign-off configuration
@@ -109,24 +112,36 @@ Closed:
   46 of 46 items on closure-12's layout, run views-2).
 
 Open:
-- The ECO revision on the signed-off base is not signed off. Run closure-14's
-  `make signoff` built it on `closure5` (57 cells and 18 antenna diodes added,
-  none moved, removed or resized; setup +0.070 ns, hold +0.083 ns). Its
-  `signoff run --release` from the patched copy failed only `record` (29
-  checks pass, DRC, LVS, `frozen`, `goals` and slack among them): the rows of
-  mps_eco in `runs/signoff.csv` came from a `--record` run limited with
-  `--only` and lack five figures of a whole run. The command's own mps_eco run
-  gave the same verdict, so `make signoff` of `19c3989` ended with exit
-  status 2 after 5 hours 39 minutes; the ECO's own checks all pass. `lock` is
-  not applicable to mps_eco, whose sign-off runs from the patched copy in the
-  build folder; that copy's limits file is the repository's, byte for byte.
-- Release 1.0 is not signed off: `make signoff` of `19c3989` gives SIGNOFF
-  PASS and a passing release run for the base, but not for the ECO revision
-  (see `doc/release_notes.rst`), and the ECO revision's views have not been
-  built from that run.
-- The DRC runs leave out the kit's density rules (the configurations do not
-  ask for them), and the release runs also its extra rules, which the plain
-  runs apply.
+- The ECO revision is not signed off from one `make signoff`. Run
+  closure-14's `make signoff` built it on the signed-off `closure5` (57 cells
+  and 18 antenna diodes added, none moved, removed or resized; setup
+  +0.070 ns, hold +0.083 ns) and its own checks all pass, but its sign-off run
+  failed `record` alone (29 checks pass, DRC, LVS, `frozen`, `goals` and slack
+  among them): the rows of mps_eco in `runs/signoff.csv` came from a
+  `--record` run limited with `--only` and lacked five figures of a whole
+  run, so the command ended with exit status 2 after 5 hours 39 minutes. A
+  whole `--record` run on the same ECO layout (SIGNOFF PASS, record not
+  compared) wrote all 17 rows, now committed, and `signoff run
+  signoff/mps_eco.toml --release` on that layout then read **SIGNOFF PASS**
+  with nothing open (30 checks, `record` compared). The ECO revision's views
+  from that layout pass 46 of 46 read-back items (views-5), and its netlist
+  passes the blanking test at gate level. The next `make signoff` of main
+  should give both revisions SIGNOFF PASS in one command; it has not run.
+- `lock` is not applicable to mps_eco, whose sign-off runs from the patched
+  copy in the build folder; that copy's limits file is the repository's, byte
+  for byte, which the base's `lock` judged.
+- Release 1.0 is not signed off as the requirements ask: both revisions pass
+  `signoff run --release` on the layouts of one `make signoff` (`19c3989`),
+  and both have views read back, but that command's own verdict for the ECO
+  revision was FAIL (`record`). See `doc/release_notes.rst`.
+- Density: the flow inserts filler cells but no metal or active fill, and the
+  sign-off configurations do not ask for the kit's density rules, so every
+  DRC run above leaves them out (the release runs also the kit's extra rules,
+  which the plain runs apply). A scratch DRC run with the density rules on the
+  base layout fails 12 of them (global Activ, Metal1 to Metal5, TopMetal1 and
+  TopMetal2 minimum densities, and Metal2 to Metal5 coverage in 800 um
+  windows; closure-14 record). TopMetal2 stays empty for the chip's grid, so
+  TM2.c cannot be met inside the block.
 - Two mutants of other draws than sign-off's default (seed 3) survive as
   equivalent: the reset of the correlator's `take_1` and an inversion of panel
   2's `live` state change nothing at the ports (tb/README.md gives the
