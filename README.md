@@ -217,6 +217,5 @@ them (see the closure-14 record for its times).
 Figures in the table come from run closure-14, `make signoff` of commit
 `19c3989` (RTL of `efeb189`); the figures under Status name their runs and
 commits, and the earlier runs' figures in `runs/` name theirs. The landing
-checks (`bash .ci/run` on a clean clone) last ran in full on `e9e0aae`
-(12 minutes, passed); later commits change the README, `doc/` and `runs/`
-only.
+checks (`bash .ci/run` on a clean clone) last ran in full on `26b5347`
+(12 minutes, passed); later commits change the README only.
