@@ -65,11 +65,15 @@ eco-blanking-timing:
 # copy with the revision's vectors
 ECO_VIEWS ?= $(CURDIR)/build/views/$(ECO_VARIANT)
 ECO_VIEW_SIGNOFF ?= $(CURDIR)/build/signoff/mps_eco
+# the revision is judged at the requirements' grade only, so its SDC views are those two modes
+ECO_VIEW_MODES = func:mps_func.sdc:$(ECO_VIEW_SIGNOFF):func shift:mps_shift.sdc:$(ECO_VIEW_SIGNOFF):shift
 
 .PHONY: views-eco
 
 views-eco:
 	$(MAKE) eco-vectors
-	$(MAKE) views MPS_VIEWS=$(ECO_VIEWS) MPS_VIEW_SOURCE=$(ECO_RESULTS) MPS_VIEW_SIGNOFF=$(ECO_VIEW_SIGNOFF)
+	$(MAKE) views MPS_VIEWS=$(ECO_VIEWS) MPS_VIEW_SOURCE=$(ECO_RESULTS) MPS_VIEW_SIGNOFF=$(ECO_VIEW_SIGNOFF) \
+		MPS_VIEW_MODES='$(ECO_VIEW_MODES)'
 	$(MAKE) views-check MPS_VIEWS=$(ECO_VIEWS) MPS_VIEW_SOURCE=$(ECO_RESULTS) MPS_VIEW_SIGNOFF=$(ECO_VIEW_SIGNOFF) \
+		MPS_VIEW_MODES='$(ECO_VIEW_MODES)' \
 		MPS_VIEW_BENCH_ROOT=$(CURDIR)/$(ECO_SOURCE)

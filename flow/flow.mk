@@ -1,8 +1,14 @@
 FLOW_HOME ?= /opt/orfs/flow
 MPS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 MPS_FILE_LIST ?= $(MPS_ROOT)/rtl/files.f
-MPS_CORES ?= 8
-MPS_ROUTE_CORES ?= 12
+# Thread counts are pinned: placement, the tree and global routing repeat exactly only at a fixed
+# count, and so do detailed routing and the timing ECO round. These are the counts that built run
+# r11-e (4 through global routing, 14 in detailed routing, 10 in the ECO round), so that a clean
+# `make signoff` rebuilds that layout; a run at other counts gives another, equally valid layout
+# whose figures may leave the record's 2%.
+MPS_CORES ?= 4
+MPS_ROUTE_CORES ?= 14
+MPS_ECO_CORES ?= 10
 MPS_WORK ?= $(MPS_ROOT)/build/flow
 MPS_CI_WORK ?= $(MPS_ROOT)/build/ci-flow
 # the constraints that the layout is built against: the faster grade's functional mode
@@ -104,7 +110,7 @@ eco-timing:
 	MPS_DB_IN=$(MPS_WORK)/results/ihp-sg13g2/mps/$(MPS_ECO_SOURCE)/6_final.odb \
 		MPS_DB_OUT=$(MPS_WORK)/results/ihp-sg13g2/mps/$(MPS_ECO_VARIANT)/6_1_fill.odb \
 		MPS_SPEF_SLOW=$(MPS_ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef MPS_SPEF_FAST=$(MPS_ECO_SIGNOFF)/parasitics/fast_1p32V_m40C.spef \
-		MPS_SDC_FILE=$(MPS_FLOW_SDC) MPS_THREADS=$(MPS_ROUTE_CORES) \
+		MPS_SDC_FILE=$(MPS_FLOW_SDC) MPS_THREADS=$(MPS_ECO_CORES) \
 		MPS_REPORTS=$(MPS_WORK)/reports/ihp-sg13g2/mps/$(MPS_ECO_VARIANT) \
 		MPS_ECO_ELECTRICAL=$(MPS_ROOT)/flow/eco_electrical.tcl MPS_ELECTRICAL_MARGIN=$(MPS_ELECTRICAL_MARGIN) \
 		MPS_REGISTER_SKEW=$(MPS_REGISTER_SKEW) \
@@ -118,6 +124,11 @@ MPS_VIEW_SOURCE ?= $(MPS_WORK)/results/ihp-sg13g2/mps/closure
 MPS_VIEW_SIGNOFF ?= $(MPS_ROOT)/build/signoff/mps
 MPS_VIEW_FLOORPLAN ?= $(MPS_WORK)/floorplan
 MPS_VIEW_CORNERS = slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+# SDC views by mode and grade, each as name:file:sign-off run:mode in that run. The base layout is
+# judged at both grades; the ECO revision (views-eco) only at the requirements' grade.
+MPS_VIEW_SIGNOFF_150 ?= $(MPS_ROOT)/build/signoff/mps_150
+MPS_VIEW_MODES ?= func:mps_func.sdc:$(MPS_VIEW_SIGNOFF):func shift:mps_shift.sdc:$(MPS_VIEW_SIGNOFF):shift \
+	func_150:mps_150_func.sdc:$(MPS_VIEW_SIGNOFF_150):func
 
 .PHONY: views
 
@@ -126,6 +137,7 @@ views:
 	cp $(MPS_VIEW_SOURCE)/6_final.gds $(MPS_VIEWS)/mps.gds
 	cp $(MPS_VIEW_SOURCE)/6_final.v $(MPS_VIEWS)/mps.v
 	cp $(MPS_ROOT)/constraints/mps_func.sdc $(MPS_ROOT)/constraints/mps_shift.sdc $(MPS_VIEWS)/
+	$(if $(findstring mps_150_func.sdc,$(MPS_VIEW_MODES)),cp $(MPS_ROOT)/constraints/mps_150_func.sdc $(MPS_VIEWS)/)
 	cp $(MPS_VIEW_FLOORPLAN)/pins.tcl $(MPS_VIEWS)/mps_pins.tcl
 	MPS_DB=$(MPS_VIEW_SOURCE)/6_final.odb MPS_VIEWS=$(MPS_VIEWS) \
 		openroad -no_init -threads 2 -exit $(MPS_ROOT)/flow/abstract.tcl > $(MPS_VIEWS)/abstract.log 2>&1
@@ -163,7 +175,7 @@ views-check:
 	-$(MAKE) --no-print-directory views-check-netlist
 	{ echo "views $(abspath $(MPS_VIEWS))"; echo "layout $(MPS_VIEW_SOURCE)/6_final.odb"; \
 	  for part in lef $(foreach corner,$(MPS_VIEW_CORNERS),liberty_$(firstword $(subst :, ,$(corner)))) \
-	      $(foreach mode,func shift,$(foreach corner,$(MPS_VIEW_CORNERS),sdc_$(mode)_$(firstword $(subst :, ,$(corner))))) gds netlist; do \
+	      $(foreach mode,$(MPS_VIEW_MODES),$(foreach corner,$(MPS_VIEW_CORNERS),sdc_$(firstword $(subst :, ,$(mode)))_$(firstword $(subst :, ,$(corner))))) gds netlist; do \
 	    report=$(MPS_VIEW_CHECK)/$$part.txt; echo; echo "$$part ($$report)"; \
 	    if [ ! -f $$report ]; then echo "FAIL $$part: no report"; continue; fi; \
 	    grep -E '^(PASS|FAIL|note) ' $$report; \
@@ -196,13 +208,15 @@ views-check-liberty:
 	done; \
 	exit $$status
 
-# both SDC views on the layout with the SPEF view of each corner, against sign-off's worst slacks
+# every SDC view on the layout with the SPEF view of each corner, against the worst slacks of the
+# sign-off run of its grade
 views-check-sdc:
 	status=0; \
-	for mode in func shift; do \
+	for view in $(MPS_VIEW_MODES); do \
+		IFS=: read -r mode sdc report run_mode <<< "$$view"; \
 		for corner in $(MPS_VIEW_CORNERS); do \
-			MPS_CORNER=$${corner%%:*} MPS_MODE=$$mode MPS_DB=$(MPS_VIEW_SOURCE)/6_final.odb MPS_SDC_FILE=$(MPS_VIEWS)/mps_$$mode.sdc \
-				MPS_SPEF=$(MPS_VIEWS)/mps_$${corner%%:*}.spef MPS_SIGNOFF_REPORT=$(MPS_VIEW_SIGNOFF)/report.json \
+			MPS_CORNER=$${corner%%:*} MPS_MODE=$$mode MPS_SIGNOFF_MODE=$$run_mode MPS_DB=$(MPS_VIEW_SOURCE)/6_final.odb \
+				MPS_SDC_FILE=$(MPS_VIEWS)/$$sdc MPS_SPEF=$(MPS_VIEWS)/mps_$${corner%%:*}.spef MPS_SIGNOFF_REPORT=$$report/report.json \
 				MPS_SIGNOFF_CORNER=$${corner#*:} timeout $(MPS_VIEW_TIMEOUT) openroad -no_init -threads 2 -exit \
 				$(MPS_ROOT)/scripts/check_views_sdc.tcl > $(MPS_VIEW_CHECK)/sdc_$${mode}_$${corner%%:*}.txt 2>&1 || status=1; \
 			grep -E '^(PASS|FAIL|note) |passed,' $(MPS_VIEW_CHECK)/sdc_$${mode}_$${corner%%:*}.txt; \

@@ -64,6 +64,11 @@ dummy loads included, except antenna diodes.
    * - ``clock.parasitics``
      - every clock-net driver fully annotated
      - with ``MPS_SPEF`` only
+   * - ``clock.register_skew``
+     - spread of the ``clk`` register arrivals within 0.25 ns (the SRAM
+       clock pins are not registers, so their deliberate lead is not in it);
+       the ``axi_clk`` spread is printed in a note with no bar
+     - the bar at slow only, the skew printed elsewhere
    * - ``clock.flag_leaf``
      - the ECO revision's 8 blanking flags, each on a clock net that also
        clocks a lane select register; every flag's net and its other sinks
@@ -232,3 +237,18 @@ The clock figures come from estimated parasitics on a tree before routing and
 must be taken again on the routed database with extracted parasitics. The
 ``read_spef`` path has been run only on the mismatched estimate above, never on
 an extracted SPEF. The TopMetal2 check has not seen a GDS written by the flow.
+
+Register skew of ``clk``
+------------------------
+
+``clock.register_skew`` was added for release 1.1, whose tree is to hold the
+``clk`` register skew at the slow corner within 0.25 ns. It was run at slow in
+func with sign-off's extraction on two layouts:
+
+* run r11-e's ECO round (``closure``, parasitics of sign-off run ``e-150``):
+  ``PASS clock.register_skew: clk register skew 0.245 ns, bar 0.250 ns at the
+  slow corner``, with ``axi_clk`` at 0.324 ns in the note;
+* release 1.0's ECO revision (``blanking`` of build ``dce5388``, parasitics of
+  its ``blanking-parasitics`` run), the bad input:
+  ``FAIL clock.register_skew: clk register skew 0.575 ns, bar 0.250 ns at the
+  slow corner``, ``7 passed, 1 failed``, exit status 2 from make.

@@ -93,6 +93,7 @@ check clock.propagated [expr {![llength $ideal]}] [expr {[llength $ideal] ? [joi
 set block [ord::get_db_block]
 set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
 set means {}
+set skews {}
 set empty {}
 foreach name $clocks {
   if {![dict exists $latencies $name]} {
@@ -103,11 +104,27 @@ foreach name $clocks {
   set low [tcl::mathfunc::min {*}$times]
   set high [tcl::mathfunc::max {*}$times]
   dict set means $name [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  dict set skews $name [expr {$high - $low}]
   puts [format "%-5s %-5s %-8s registers %5d  insertion delay min %s  mean %s  max %s  skew %s ns" $corner $mode $name \
     [llength $times] [ns $low] [ns [dict get $means $name]] [ns $high] [ns [expr {$high - $low}]]]
 }
 check clock.registers [expr {![llength $empty]}] \
   [expr {[llength $empty] ? "no register clock pin on [join $empty {, }]" : "register clock pins found on clk and axi_clk"}]
+
+# register skew of the clk tree (the spread of its register arrivals, the SRAM branch's deliberate
+# lead not among them), within 0.25 ns at the slow corner as release 1.1 asks of the tree; axi_clk's
+# spread is printed beside it and has no bar of its own
+if {![dict exists $skews clk]} {
+  check clock.register_skew 0 "no register arrival on clk"
+} elseif {$corner eq "slow"} {
+  check clock.register_skew [expr {[dict get $skews clk] <= 0.25e-9}] \
+    "clk register skew [ns [dict get $skews clk]] ns, bar 0.250 ns at the slow corner"
+} else {
+  puts "note clock.register_skew: clk register skew [ns [dict get $skews clk]] ns, the 0.25 ns bar applies to the slow corner only"
+}
+if {[dict exists $skews axi_clk]} {
+  puts "note clock.register_skew: axi_clk register skew [ns [dict get $skews axi_clk]] ns, no bar"
+}
 
 if {[dict size $means] == 2} {
   set gap [expr {abs([dict get $means clk] - [dict get $means axi_clk])}]

@@ -1,6 +1,8 @@
 source [file dirname [info script]]/../flow/corners.tcl
 set corner $::env(MPS_CORNER)
 set mode $::env(MPS_MODE)
+# the mode's name in the sign-off run of the view's grade (func_150 is mode func of mps_150)
+set run_mode [expr {[info exists ::env(MPS_SIGNOFF_MODE)] ? $::env(MPS_SIGNOFF_MODE) : $mode}]
 foreach library [dict get $libraries $corner] { read_liberty $library }
 read_db $::env(MPS_DB)
 read_spef $::env(MPS_SPEF)
@@ -14,7 +16,7 @@ set tolerance 0.001
 set results {}
 set report [read [open $::env(MPS_SIGNOFF_REPORT)]]
 foreach {check side} {setup max hold min} {
-  set key ${check}_slack_${mode}_$::env(MPS_SIGNOFF_CORNER)_ns
+  set key ${check}_slack_${run_mode}_$::env(MPS_SIGNOFF_CORNER)_ns
   set slack [worst_slack -$side]
   if {![regexp "\"$key\": (\[-+0-9.eE\]+)" $report -> signoff]} {
     lappend results 0
