@@ -20,3 +20,8 @@ sdc = ["constraints/mps_150_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/mps_shift.sdc"]
+
+# the workload runs clk at the grade's period (the bench's +period_ns; axi_clk toggles on each
+# rising edge of clk, so it stays at twice the period), so that power is judged at 150 MHz
+[power]
+workload = "test=workload +period_ns=6.666"
