@@ -48,3 +48,19 @@ check on ``tests/faults/reset_x_missing_reset.patch`` (BVALID, AWREADY and
 WREADY unknown after reset), the scan check on netlists with swapped scan
 inputs, crossed chains and a chain ending on a reset synchronizer's first
 stage.
+
+Scan chain ends behind a port buffer
+------------------------------------
+
+On run r11-e's ECO layout (``closure``) the floorplan check failed
+``scan.chains: chain 0 does not reach scan_out[0]`` while the scan shift
+simulation on the same database passed all six chains. The ECO round had put a
+buffer at every output port, among them ``port_buffer_scan_out_0_``, and the
+last register of chain 0 (``regs.s_axi_awready``) also drives the functional
+port ``s_axi_awready``; the trace looked only at the first port among the
+net's loads, which was now ``s_axi_awready``. It now accepts the chain's
+``scan_out`` among any of the ports. On the same database it then passed
+all 23 items. On a copy with the input of ``port_buffer_scan_out_0_`` cut
+(``tests/faults/cut_scan_out.py``) it exited 1 with
+``FAIL scan.chains: chain 0 does not reach scan_out[0]``, ``22 passed,
+1 failed``.

@@ -439,8 +439,9 @@ def check_scan(block, chains_wanted):
         for _ in range(len(scan_cells) + 1):
             targets = [term for term in loads(net) if isinstance(term, odb.dbITerm) and term.getMTerm().getName() == SCAN_IN_PIN]
             ports = [term for term in loads(net) if isinstance(term, odb.dbBTerm)]
-            if ports and ports[0].getName() == f"scan_out[{index}]":
-                end = ports[0].getName()
+            # the last register's output may also drive a functional port, in either order
+            if any(port.getName() == f"scan_out[{index}]" for port in ports):
+                end = f"scan_out[{index}]"
             if len(targets) != 1:
                 break
             inst = targets[0].getInst()
