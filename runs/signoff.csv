@@ -34,17 +34,17 @@ mps_150,wire_length_um,3.01569e+06
 mps_eco,bench_beam_interval_cycles,4
 mps_eco,bench_cycles,8434
 mps_eco,bench_latency_cycles,14
-mps_eco,cell_area_um2,973818
+mps_eco,cell_area_um2,1.0007e+06
 mps_eco,core_area_um2,2.85383e+06
 mps_eco,die_area_um2,2.98253e+06
 mps_eco,eco_cells_changed,57
 mps_eco,excepted_endpoints,10
 mps_eco,exceptions,7
-mps_eco,hold_slack_ns,0.083096
+mps_eco,hold_slack_ns,0.024703
 mps_eco,max_delays_ns,15
 mps_eco,period_ns,7.27
-mps_eco,power_mw,98.7407
-mps_eco,setup_slack_ns,0.069811
-mps_eco,synth_cells,84963
-mps_eco,timed_endpoints,43406
-mps_eco,wire_length_um,3.1888e+06
+mps_eco,power_mw,100.732
+mps_eco,setup_slack_ns,0.630441
+mps_eco,synth_cells,84875
+mps_eco,timed_endpoints,44366
+mps_eco,wire_length_um,3.03984e+06
