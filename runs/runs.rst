@@ -492,6 +492,16 @@ for completeness. Area is standard-cell area without macros.
      - see the grade record
      - 
      - 
+   * - r11-e
+     - r11-d's tree, global route of ``01d099e``; sign-off at ``a01c0b9``
+     - routed, one ECO round (``closure``); ``signoff run --release`` of ``mps`` and ``mps_150`` SIGNOFF PASS; own checks pass
+     - +0.028 (extracted, 6.666 ns); +0.632 at 7.27 ns
+     - 0
+     - +0.025 (fast, shift)
+     - 0
+     - 0
+     - 56,446
+     - 999,435
 
 Records
 -------
@@ -517,3 +527,4 @@ Records
 - The 150 MHz grade: causes at their stages (r10-150 to r11-e)
 - Faster adders for the 150 MHz grade (adders-1 to adders-13)
 - Clock tree, register skew at the gated branches (cts-8 to cts-12, grt-11 to grt-14)
+- Release 1.1: sign-off of run r11-e's layout, and the release run r11-f (r11-e, r11-f)

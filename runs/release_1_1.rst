@@ -1,0 +1,216 @@
+Release 1.1: sign-off of run r11-e's layout, and the release run r11-f
+=====================================================================
+
+Run r11-e (record "The 150 MHz grade: causes at their stages") is main's flow
+taken to GDS: synthesis to the tree stage at ``a669844`` (run r11-d), global
+routing with the clock layer setting of ``01d099e``, detailed routing, and one
+timing ECO round on the routed database with sign-off's parasitics (variant
+``closure``). No file that the flow reads for those stages changed after
+``01d099e``. This record gives the whole sign-off of that layout at both
+grades, the ECO revision rebuilt on it, the own checks, the hand-off views,
+what was mended on the way, and the release run that rebuilds it from a clean
+checkout.
+
+The layout was built at 4 threads through global routing, 14 in detailed
+routing and 10 in the ECO round. Those counts are now the defaults
+(``MPS_CORES``, ``MPS_ROUTE_CORES``, ``MPS_ECO_CORES`` in ``flow/flow.mk``),
+so that ``make signoff`` rebuilds the same databases. Global placement was
+repeated once from r11-d's ``3_2_place_iop.odb`` at 4 threads: its
+``3_3_place_gp.odb`` (scan stitching and the pin channel move included) came
+out byte for byte r11-d's (md5 ``8f05e1e07a8e2812d5738f36e8e1c115``).
+
+Sign-off of the base layout
+---------------------------
+
+Both configurations ran whole on r11-e's ``closure`` with ``--record`` (build
+folder ``build/signoff/mps`` and ``build/signoff/mps_150``, started at
+``6ce1f7d``), side by side at ``-j 5`` with the ECO revision's build beside
+them::
+
+    signoff run signoff/mps.toml --out build/signoff/mps -j 5 --record
+    SIGNOFF PASS mps: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+    signoff run signoff/mps_150.toml --out build/signoff/mps_150 -j 5 --record
+    FAIL  power   error run: the workload's power is not known (period/clk: the workload
+                  test=workload runs clk at 7.27 ns, and the mode func signs it off at 6.666 ns;
+                  pass the bench that period in power.workload)
+    FAIL  record  nothing fails under the pending row mps_150:record: remove the row
+    SIGNOFF FAIL mps_150 (not signed off): 27 passed; failed: power, ir, record
+
+``ir`` takes the power of ``power``, so it failed with it. The 150 MHz
+configuration now names the workload with the bench's period,
+``workload = "test=workload +period_ns=6.666"`` (``2c5a751``; ``axi_clk``
+toggles on each rising edge of ``clk``, so it follows at twice the period).
+``signoff run signoff/mps_150.toml --only power,ir --record`` then passed
+both (109.67 mW, IR drop 0.121%), and the pending row was removed, since the
+rows of both grades were now written (``a01c0b9``).
+
+Then ``signoff run --release`` on each, at ``a01c0b9`` (build folders
+``mps-release``, ``mps_150-release``)::
+
+    SIGNOFF PASS mps: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS mps_150: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``record`` passed 18 of 18 items in both. The figures of the release runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (slow corner unless named)
+     - ``mps`` (7.27 ns)
+     - ``mps_150`` (6.666 ns)
+     - Release 1.0 ``mps`` (closure-15)
+   * - Setup, func: slow / typical / fast (ns)
+     - +0.632 / +2.501 / +3.278
+     - +0.028 / +1.998 / +2.725
+     - +0.085 / +2.628 / +3.361
+   * - Hold, worst (ns)
+     - +0.025 (shift, fast); func fast +0.096
+     - the same
+     - +0.083 (shift, fast); func fast +0.098
+   * - Power (mW), clock part
+     - 100.56, 31.34
+     - 109.67, 34.18
+     - 98.59, 30.26
+   * - Static IR drop
+     - 0.111% (1.33 mV)
+     - 0.121% (1.45 mV)
+     - 0.195% (2.34 mV)
+   * - Placed cells, cell area (um2), utilization
+     - 56,446, 999,435, 62.8%
+     - the same layout
+     - 56,302, 972,558, 61.8%
+   * - Synthesized cells, logic cells, registers
+     - 84,734, 42,147, 7,074
+     - the same
+     - 85,117, 42,790, 6,914
+   * - Wire length (um)
+     - 3,015,688
+     - the same
+     - 3,167,814
+   * - DRC, router violations
+     - 0, 0
+     - 0, 0
+     - 0, 0
+   * - Clock skew, sign-off's figure (ns)
+     - 0.324
+     - 0.324
+     - 0.572
+
+Hold is worst in shift mode at the fast corner (+0.025 ns) and was +0.083 ns
+in release 1.0: repair at global route and the ECO round left the scan paths
+closer to their bar. It passes; it is the smallest margin of the layout.
+
+The ECO revision on r11-e's layout
+----------------------------------
+
+``make eco-synth``, ``make eco-blanking`` and ``make eco-vectors`` at
+``6ce1f7d``'s ECO scripts (``ECO_THREADS`` 4, base ``closure``), with the two
+sign-off runs above beside them: the patch and its detailed routing, antenna
+rounds included, took 78 minutes (02:39 to 03:57 UTC). Own count::
+
+    added    8 sg13g2_and2_1
+    added   19 sg13g2_antennanp
+    added   25 sg13g2_buf_4
+    added    8 sg13g2_mux2_1
+    added    8 sg13g2_nor2b_1
+    added    8 sg13g2_sdfrbpq_1
+    PASS 76 cells added, moved, removed or resized, within the limit of 300
+
+New paths on sign-off's extraction (``eco-blanking-timing``): slow setup WNS
++0.630 ns, hold +0.305 ns; fast hold +0.096 ns; the eight blanking flags have
+at least 1.515 ns of setup slack and 0.300 ns of hold at slow.
+
+``signoff run signoff/mps_eco.toml -D base=closure`` with ``--record`` ran in
+two ``--only`` parts, so that its rows existed before the release run (bench,
+size, placement, routing, power, slack, exceptions, constrained, frozen,
+parasitics; then bench, size, placement, frozen, goals for
+``eco_cells_changed``). Every check in them passed: setup +0.630 ns, hold
++0.025 ns, 100.73 mW, 57 cells changed in sign-off's count (``380e808``).
+``signoff run signoff/mps_eco.toml -D base=closure --release`` was started
+after that; its verdict is given below when it has ended.
+
+Own checks
+----------
+
+``make -k own-checks`` on the base's ``closure`` with ``build/signoff/mps``'s
+parasitics, and ``make -k eco-own-checks`` on ``blanking`` with the
+parasitics of ``eco-blanking-parasitics``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Base (``closure``)
+     - ECO revision (``blanking``)
+   * - Reset X, four-state Icarus
+     - PASS
+     - PASS, patched RTL
+   * - Scan shift
+     - 6 chains (345 on ``axi_clk``, 5 x 1,345), 7,070 scan cells all in a
+       chain, 4,083 of 4,083 bits out of each
+     - 6 chains (345, 1,345, 1,353, 1,345, 1,345, 1,345), 7,078 scan cells,
+       4,107 of 4,107 bits out of each
+   * - Floorplan and pins
+     - first run FAIL ``scan.chains`` (see below); after the fix 23 of 23
+     - 23 of 23
+   * - SRAM registers, at most
+     - read 33.2 um, write 40.1 um, address 42.6 um, control 38.6 um
+     - the same
+   * - Clock, slow func
+     - ``clk`` 3.309 to 3.554 ns (skew 0.245 ns), ``axi_clk`` 3.249 to
+       3.573 ns (0.324 ns); means 0.079 ns apart; SRAM lead 1.538 ns
+     - ``clk`` skew 0.249 ns, ``axi_clk`` 0.322 ns; means 0.079 ns apart;
+       SRAM lead 1.525 ns; the 8 flags on three leaves that also clock
+       lane select registers (flags 1, 3, 5, 7 on
+       ``leaf_balance_net23590``, 4 and 6 on ``leaf_balance_net23581``,
+       0 and 2 on ``clknet_leaf_19_clk_regs``), ``clock.flag_leaf`` passes
+   * - Clock, fast func
+     - ``clk`` skew 0.136 ns, means 0.090 ns apart, SRAM lead 0.713 ns
+     - means 0.090 ns apart, SRAM lead 0.708 ns
+   * - Clock, every run
+     - largest fanout 8, no slew miss, every clock driver annotated
+     - the same
+   * - TopMetal2
+     - no shape
+     - no shape
+
+The floorplan check first failed ``scan.chains: chain 0 does not reach
+scan_out[0]`` on the base, while the scan shift passed all six chains. The
+ECO round had put a buffer on every output port; chain 0 ends on
+``regs.s_axi_awready``, which also drives the functional port, and the trace
+looked only at the first port among the net's loads. It now accepts the
+chain's port among any of them (``3dfeb5a``; the bad input is in the record
+"Floorplan generator and landing checks on bad inputs").
+
+``clock.register_skew`` is new (``764d687``): the ``clk`` register skew at
+the slow corner within 0.25 ns, as release 1.1 asks of the tree. It passed at
+0.245 ns (base) and 0.249 ns (ECO revision), close to the bar, and failed at
+0.575 ns on release 1.0's ECO layout (record "Own checks of the final
+layout"). ``axi_clk``'s 347 registers spread 0.324 ns at slow, against
+0.215 ns in release 1.0; that spread has no bar of its own and is listed as
+open.
+
+Hand-off views
+--------------
+
+``make views`` and ``make views-check`` on the base's ``closure`` with
+``build/signoff/mps``'s parasitics. The views now hold the 150 MHz grade's
+SDC (``mps_150_func.sdc``, which reads ``mps_func.sdc`` beside it), and the
+read-back times it at each corner against ``mps_150``'s slacks::
+
+    52 passed, 0 failed
+
+(LEF and pin file 16, Liberty 3 x 3, SDC 3 modes x 3 corners, GDS 6,
+netlist build and the AXI run at gate level 2; Liberty arcs within 1.1 ps of
+flat timing at every corner). The ECO revision's views (``make views-eco``,
+two SDC modes) are given below when their read-back has ended.
+
+The release run r11-f
+---------------------
+
+``make signoff`` of ``380e808`` from a clean clone laid beside the locked
+limits (``/work/rel11``; the locked files copied in, after which ``git
+status`` was empty), with ``build/`` a link to an empty cache folder, started
+at 04:33:54 UTC with nothing else pulled in. Its result and the comparison of
+its databases with r11-e's are given here when it has ended.

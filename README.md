@@ -9,17 +9,24 @@ sample every four cycles. It is one flat block on IHP SG13G2 at 137.5 MHz with
 16 single-port SRAMs (256 x 32) and an AXI4-Lite register port on a
 synchronous half-rate clock. Release 1.0 is signed off at that grade. Main is
 on its way to release 1.1, which adds a 150 MHz grade: one layout built for
-6.666 ns and judged at both grades. **Main's layout is not signed off**; the
-section on release 1.1 below gives its state.
+6.666 ns and judged at both grades.
 
-![Routed block, run closure-14](doc/images/mps_final.png)
+**Release 1.1 is not cut, and main's layout is not signed off as a
+release.** The layout of run r11-e, which main's flow rebuilds at its pinned
+thread counts, reads SIGNOFF PASS under `signoff run --release` at both
+grades (`mps` and `mps_150`); the ECO revision rebuilt on it is being judged.
+The release run r11-f, one `make signoff` of `380e808` from a clean clone, is
+running. The section on release 1.1 below gives the state.
 
-The picture is release 1.0's signed-off base layout (run closure-14, variant
-`closure5`, RTL of `efeb189`; release 1.0's database, from run closure-15, is
-byte for byte the same): the logic field under the north pins, the 16
-SRAMs in four columns and two bands in the south half with their pin
-channels, and the TopMetal1 supply straps running north to south. It is
-written by `flow/layout_image.tcl` (`MPS_IMAGE_WIDTH=1400`).
+![Routed block, run r11-e](doc/images/mps_final_1_1.png)
+
+The picture is run r11-e's base layout after its ECO round (variant
+`closure`): the logic field under the north pins, the 16 SRAMs in four
+columns and two bands in the south half with their pin channels, the
+40.32 um channels along the core edges, and the TopMetal1 supply straps
+running north to south. It is written by `flow/layout_image.tcl`
+(`MPS_IMAGE_WIDTH=1400`). Release 1.0's picture (run closure-14) is
+`doc/images/mps_final.png`.
 
 ## Release 1.0
 
@@ -43,12 +50,10 @@ Release 1.1 adds a 150 MHz grade (`clk` 6.666 ns, `axi_clk` 13.332 ns in
 `func`, every other bar the requirements'; `signoff/mps_150.toml` with the
 locked `signoff/mps_150.limits.toml` and `constraints/mps_150_func.sdc`). One
 RTL, one flow and one layout serve both grades: the layout is built against
-the 150 MHz constraints and is to be judged by `signoff/mps.toml` and
-`signoff/mps_150.toml`, and the ECO revision is rebuilt on it and judged at the
-requirements' grade by `signoff/mps_eco.toml` (at 150 MHz it is not asked
-for). **No layout of main is signed off at either grade yet**: no `make
-signoff` of main has run, and `runs/signoff.csv` holds no row of the new
-layout or of `mps_150`.
+the 150 MHz constraints and judged by `signoff/mps.toml` and
+`signoff/mps_150.toml`, and the ECO revision is rebuilt on it and judged at
+the requirements' grade by `signoff/mps_eco.toml`. At 150 MHz the ECO
+revision is not asked for and not judged.
 
 Release 1.0's routed base read -1.834 ns at 6.666 ns with sign-off's
 extraction, and its judged layout -0.519 ns after five ECO rounds (609
@@ -66,39 +71,90 @@ fixed at its stage (record "The 150 MHz grade: causes at their stages"):
 | Clock nets routed on Metal1 to Metal3 in the channels | clock nets held to Metal4 and Metal5 at global route | global route | grt-11 to grt-14 |
 | Estimate against route | repair at global route on (`SKIP_INCREMENTAL_REPAIR = 0`), and one timing ECO round in `make signoff` instead of five | global route | r11-d |
 
-Runs r11-d (`a669844`, main's flow before the clock layer setting) and r11-e
-(the same tree database with that setting) at the slow corner, beside release
-1.0's base at the same stages and 6.666 ns:
+Each stage at the slow corner and 6.666 ns, run r11-d (`a669844`) to the
+tree stage and run r11-e (r11-d's tree, clock nets on Metal4 and Metal5 at
+global route as in `01d099e`, then routed and given one ECO round), beside
+release 1.0's base at the same stages:
 
-| Stage, slow corner, 6.666 ns | Release 1.0 base (`dce5388`) | r11-d (`a669844`) | r11-e (r11-d's tree, clock on Metal4 and Metal5) |
-|---|---|---|---|
-| Placement, estimate, ideal clocks: setup WNS / TNS | -0.682 / -140.69 ns (placed and repaired for 7.27 ns) | -0.025 / -0.11 ns | the same database |
-| Tree stage after repair: setup WNS / TNS; hold at fast; `clk` spread | not timed at 6.666 ns (at 7.27 ns the spread was 0.415 ns) | +0.044 / 0.00 ns; +0.052 ns; 0.291 ns | the same database |
-| Global route before repair: setup WNS / TNS | not timed at 6.666 ns | -0.579 / -41.3 ns, 583 endpoints | -0.597 / -46.4 ns, 622 endpoints |
-| Global route after repair: setup WNS / TNS; hold at fast; `clk` range; overflow | no repair at this stage | -0.085 / -1.11 ns; -0.164 ns; 3.199 to 3.956 ns; 0 | -0.084 / -0.73 ns; +0.050 ns; 2.882 to 3.175 ns; 0 |
-| Routed, sign-off's extraction, before any ECO round: setup WNS / TNS, failing groups | -1.834 / -272.66 ns, 41 groups | routing stopped | -0.517 / -0.52 ns, 2 endpoints (one net from `delay_b[56]` at 1.59 ns of slew); hold at fast +0.037 ns |
-| After the ECO rounds | -0.519 / -154.53 ns after five rounds, 39 groups | — | one round (290 cells added, 623 nets rerouted): sign-off's `parasitics` and `slack` alone (`--only`), every slack item passes: setup +0.028 ns and hold +0.025 ns at 6.666 ns (`mps_150.toml`), setup +0.632 ns at 7.27 ns (`mps.toml`) |
+| Stage, slow corner, 6.666 ns | Release 1.0 base (`dce5388`) | r11-d / r11-e |
+|---|---|---|
+| Placement, estimate, ideal clocks: setup WNS / TNS | -0.682 / -140.69 ns (placed and repaired for 7.27 ns) | -0.025 / -0.11 ns |
+| Tree stage after repair: setup WNS / TNS; hold at fast; `clk` spread | not timed at 6.666 ns (at 7.27 ns the spread was 0.415 ns) | +0.044 / 0.00 ns; +0.052 ns; 0.291 ns |
+| Global route after repair: setup WNS / TNS; hold at fast; overflow | no repair at this stage | -0.084 / -0.73 ns; +0.050 ns; 0 (r11-e) |
+| Routed, sign-off's extraction, before any ECO round: setup WNS / TNS | -1.834 / -272.66 ns, 41 register groups | -0.517 / -0.52 ns, 2 endpoints of one overloaded net; hold at fast +0.037 ns |
+| After the ECO rounds, sign-off | -0.519 / -154.53 ns after five rounds (run r10-150) | one round (290 cells added, 623 nets rerouted): setup +0.028 ns, hold +0.025 ns; `clk` register skew 0.245 ns (own check) |
 
-Release 1.0's routed base missed in 41 register groups at 6.666 ns; main's
-flow leaves one overloaded net on the routed base, and one ECO round brings
-setup to +0.028 ns at 6.666 ns in sign-off's `slack` check. That is a partial
-run: the rest of sign-off has not judged this layout.
+State of release 1.1 (record "Release 1.1: sign-off of run r11-e's layout,
+and the release run r11-f"):
+
+- Run r11-e's layout, judged whole: `signoff run --release` reads **SIGNOFF
+  PASS** for `mps` (30 checks, setup +0.632 ns at 7.27 ns) and for `mps_150`
+  (30 checks, setup +0.028 ns at 6.666 ns), `record` passing against the
+  rows that these runs wrote with `--record` (`a01c0b9`). Both had first run
+  whole with `--record`: `mps` passed, `mps_150` failed `power` and `ir`
+  because its workload ran `clk` at 7.27 ns; its configuration now runs the
+  workload at 6.666 ns (`2c5a751`), and both checks then passed.
+- The ECO revision rebuilt on that layout by the existing scripts: 76 cells
+  in the own count (57 in sign-off's), its new paths at least +1.5 ns; its
+  sign-off parts run with `--record` (bench, size, placement, routing, power,
+  slack, exceptions, constrained, frozen, goals) all pass; its `signoff run
+  --release` is running.
+- Every own check passes on both layouts, after one mend of the floorplan
+  check (a chain ending behind a port buffer). The own clock check gained
+  `clock.register_skew` (`clk` at slow within 0.25 ns): 0.245 ns on the base
+  and 0.249 ns on the ECO revision.
+- The base's hand-off views, now with the 150 MHz grade's SDC, read back
+  52 of 52 items; the ECO revision's views are being read back.
+- Threads are pinned at r11-e's counts so that `make signoff` rebuilds its
+  databases; global placement repeated from r11-d's input came out byte for
+  byte the same.
+- The release run r11-f (`make signoff` of `380e808` from a clean clone
+  beside the locked limits) is running. Release 1.1 is cut only if it reads
+  SIGNOFF PASS for `mps`, `mps_150` and `mps_eco` with every own check.
 
 ## Targets
 
-The table gives release 1.0. The 150 MHz grade has no signed-off figure yet:
-its stage figures are in the section above, and a column of its own waits for
-the first `make signoff` of main.
+Release 1.1's layout, run r11-e, in three columns: the base judged at the
+requirements' grade (`mps`) and at 150 MHz (`mps_150`), both by `signoff run
+--release` at `a01c0b9`, and the ECO revision rebuilt on it (`mps_eco`, its
+sign-off parts with `--record` at `380e808`; its `--release` run is under
+way, so its sign-off cells say what has run). The own checks ran at
+`3dfeb5a`. Release 1.0's figures follow in a table of their own. The
+release run r11-f is to rebuild this layout from a clean checkout; until it
+has passed, none of these columns is a release.
 
-Figures name the run that made them, listed in the run table in `runs/`
-with its records. Both layouts come from run closure-15, `make signoff` of `dce5388`:
-the base layout to GDS, five timing ECO rounds on the routed database (the
-fifth with useful skew at 20 single registers), the whole sign-off run with
-extracted parasitics and 5% OCV in both modes at the slow, typical and fast
-corners, and the own checks; then the ECO revision as a netlist patch on the
-routed base, with its own sign-off run and own checks. Its databases are byte
-for byte those of closure-14 (`19c3989`), whose figures the earlier records
-give.
+| Target | Specification | Base at 7.27 ns (`mps`) | Base at 6.666 ns (`mps_150`) | ECO revision at 7.27 ns (`mps_eco`) |
+|---|---|---|---|---|
+| Core clock, setup | 7.27 ns (150 MHz grade 6.666 ns), setup uncertainty 0.22 ns, 5% derate, slow corner | met, +0.632 ns (`func`, slow); typical +2.501 ns, fast +3.278 ns | met, +0.028 ns (`func`, slow); typical +1.998 ns, fast +2.725 ns | +0.630 ns (slow, `slack` check) |
+| Hold | 0.05 ns uncertainty, fast corner too | met, worst +0.025 ns (`shift`, fast; `func` fast +0.096 ns) | the same | +0.025 ns |
+| AXI4-Lite clock | twice the core period | 14.54 ns, met | 13.332 ns, met | 14.54 ns, met |
+| Port budgets | pnl_* 2.55 ns in, beam_* 2.9 ns out, s_axi_* 7.3 ns both ways | met; `sdc`, `clocks`, `constrained` pass | met; the same checks pass | `constrained` passes; `sdc` and `clocks` in the `--release` run |
+| Electrical | Liberty and SDC slew, load and fanout limits; a buffer at every port | met (`electrical`, 19 items) | met (19 items) | in the `--release` run |
+| Throughput, latency | one beam sample every 4 cycles; at most 18 cycles plus 4 B_p | 4.00 cycles; 14 cycles | the same bench | 4.00 cycles, blanking run included; 14 cycles |
+| Utilization | 52% at the start | 62.8% routed (cells and SRAMs) | the same layout | 62.8% routed |
+| Outline | 3:2, north edge long | die 2,115.36 x 1,409.94 um, the frozen outline | the same | the same (`frozen` passes) |
+| Size | about 56,000 cells placed | 56,446 placed, 999,435 um2; 84,734 synthesized, 7,074 registers | the same | 56,522 placed, 1,000,700 um2; 84,875 synthesized, 7,082 registers |
+| ECO size | at most 300 cells added or moved | — | — | 57 in sign-off's count (`goals`); 76 added in the own count (8 flag flops, 24 gates, 25 buffers, 19 antenna diodes), none moved, removed or resized |
+| Power | reported | 100.56 mW on the bench workload (clock 31.34 mW, macros 14.48 mW) | 109.67 mW, workload at 6.666 ns (clock 34.18 mW) | 100.73 mW |
+| Static IR drop | 3% per rail | 0.111% (1.33 mV) | 0.121% (1.45 mV) | in the `--release` run |
+| DRC, LVS, antennas, routing | clean | DRC 0, LVS clean, no antenna or router violation | the same | antenna and routing pass; DRC and LVS in the `--release` run |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** with `--release`, 30 checks, `record` 18 of 18 | **SIGNOFF PASS** with `--release`, 30 checks, `record` 18 of 18 | every check of the `--record` parts passes; `--release` under way |
+| Pins | 346 on the north edge in the hub's order | 346, order checked (own floorplan check) | the same layout | the same |
+| SRAM registers | within 50 um of their pins | read 33.2 um, write 40.1 um, address 42.6 um, control 38.6 um at most | the same layout | the same |
+| SRAM clock lead | at least 1.0 ns, slow corner | 1.538 ns (fast 0.713 ns) | the same layout | 1.525 ns (fast 0.708 ns) |
+| Clock trees | `axi_clk` balanced to `clk` within 0.1 ns, fanout 8 at most | means 0.079 ns apart at slow, 0.090 ns at fast; fanout 8; no slew miss | the same layout | 0.079 and 0.090 ns; fanout 8; the 8 flags on lane select leaves |
+| Skew and insertion delay | `clk` register skew within 0.25 ns at slow (release 1.1) | `clk` 3.309 to 3.554 ns (0.245 ns), `axi_clk` 3.249 to 3.573 ns (0.324 ns, no bar); fast `clk` 0.136 ns | the same layout | `clk` 0.249 ns, `axi_clk` 0.322 ns |
+| Scan | six chains, every bit shifts through | 6 chains (345, 5 x 1,345), all 7,070 scan cells, every bit out | the same layout | 6 chains with the 8 flags, all 7,078 scan cells, every bit out |
+| Reset, TopMetal2 | outputs known after reset; TopMetal2 empty | both pass | the same | both pass (patched RTL) |
+| Hand-off views | read back | 52 of 52 items, the 150 MHz SDC included | the same views | being read back |
+
+Release 1.0 (run closure-15, `make signoff` of `dce5388`; both layouts
+byte for byte those of closure-14, `19c3989`): the base layout to GDS, five
+timing ECO rounds on the routed database (the fifth with useful skew at 20
+single registers), the whole sign-off run with extracted parasitics and 5%
+OCV in both modes at the slow, typical and fast corners, and the own checks;
+then the ECO revision as a netlist patch on the routed base, with its own
+sign-off run and own checks.
 
 | Target | Specification | Base revision (`mps`) | ECO revision (`mps_eco`) | Run |
 |---|---|---|---|---|
@@ -182,10 +238,13 @@ Closed:
 - An independent review of the pipeline change of RTL freeze, entered in the
   design review.
 - For the 150 MHz grade (release 1.1, in progress): the locked limits copied
-  in; `signoff/mps_150.toml` and `constraints/mps_150_func.sdc`; the flow
-  built against 6.666 ns; each cause of release 1.0's misses fixed at its
-  stage and measured there (table above); the landing checks pass on
-  `a669844` (`bash .ci/run` on a clean clone, 11 min 40 s).
+  in; `signoff/mps_150.toml` (workload at 6.666 ns) and
+  `constraints/mps_150_func.sdc`; the flow built against 6.666 ns; each
+  cause of release 1.0's misses fixed at its stage and measured there
+  (table above). Run r11-e's layout passes `signoff run --release` at both
+  grades (`mps`, `mps_150`, 30 checks each) and every own check, its
+  base views read back 52 of 52 items, and `runs/signoff.csv` holds its
+  rows for `mps`, `mps_150` and `mps_eco`.
 - Findings of a reading of release 1.0, fixed on main: the blanking flags
   join clock leaves that clock lane select registers, with the scan link
   chosen apart, and the own clock check fails (`clock.flag_leaf`) when a flag
@@ -228,24 +287,20 @@ Open:
   five rounds, the last with useful skew at 20 registers, bring it to
   +0.085 ns (`clk` skew 0.572 ns at slow with those delays). Main keeps carry
   trees from 19 bits and runs one round.
-- Release 1.1: no `make signoff` of main has run, so no layout of main is
-  signed off at either grade, and the ECO revision has not been rebuilt on a
-  layout of main. `signoff/pending` lists the 150 MHz grade's `record`
-  (its `slack` row was dropped once r11-e's layout passed `slack`). Before
-  the release can pass, a whole run must be recorded
-  (`--record`) and `runs/signoff.csv` committed, because `record` compares
-  against it, and then one `make signoff` from a clean checkout must pass.
-  The hand-off views of release 1.1 are not built.
-- Run r11-e's layout after its ECO round (variant `closure`) passed only
-  sign-off's `parasitics` and `slack` (`--only`, both grades); `clocks`,
-  `electrical`, DRC, LVS and the rest, and the own checks, have not run on
-  it. The routed base's extraction put the `clk` and `axi_clk` means 0.084 ns
-  apart at slow before the round (bar 0.1 ns), and the round's root trim left
-  them 0.099 ns apart in its own estimate, close to the bar.
-- The tree stage of r11-d put the `clk` registers 0.291 ns apart at slow
-  (0.131 ns in r11-c), over the 0.25 ns aim: late registers in the lower pin
-  channel (the pulse copies and SRAM 9's control registers). Not traced
-  further.
+- Release 1.1 is not cut. The release run r11-f (`make signoff` of
+  `380e808` from a clean clone) is running, and its databases are still to
+  be compared with r11-e's. The ECO revision on r11-e's layout passed every
+  sign-off check it has run so far (the `--record` parts); its `--release`
+  run and the read-back of its views are running.
+- Hold in shift mode at the fast corner has +0.025 ns (release 1.0:
+  +0.083 ns), the smallest margin of the layout; setup at 6.666 ns has
+  +0.028 ns.
+- The `clk` register skew at slow is 0.245 ns on the base and 0.249 ns on the
+  ECO revision, just inside the 0.25 ns aim; the tree stage's estimate was
+  0.291 ns (late registers in the lower pin channel: the pulse copies and
+  SRAM 9's control registers, not traced further). `axi_clk`'s 347 registers
+  spread 0.324 ns at slow (release 1.0: 0.215 ns); no bar is set on it and
+  its cause is not traced.
 - The register tree's estimate at the tree stage and global route differ
   (release 1.0's tree at global route read 0.11 ns wider than extracted).
 - The views' read-back runs the gate-level bench with the AXI test alone by
@@ -275,9 +330,9 @@ are read from the PDK at run time.
 | `make signoff` | Both grades and both revisions from the sources: layout to GDS built against the 150 MHz constraints, sign-off's parasitics of the routed base, one timing ECO round (variant `closure`), then side by side `signoff run signoff/mps.toml` on `closure` with the own checks, `signoff run signoff/mps_150.toml` on the same layout (`build/signoff-150.log`) and `make signoff-eco` (`build/signoff-eco.log`), both logs printed at the end; fails if any of them fails. Release 1.0 (`dce5388`) ran five ECO rounds and judged `closure5` |
 | `make signoff-eco` | The ECO revision on the base named by `ECO_BASE` (`closure`): `eco-synth`, `eco-blanking`, `signoff run signoff/mps_eco.toml` from the repository's root with the patched sources in `build/eco/` (`build/signoff/mps_eco`) and `make eco-own-checks` on its layout |
 | `make own-checks` | The own checks on the final layout: reset X, scan shift, floorplan and pins, clock trees at each corner and mode, TopMetal2 |
-| `make views` | Hand-off views of one revision in `MPS_VIEWS` (`build/views/base/` by default) |
+| `make views` | Hand-off views of one revision in `MPS_VIEWS` (`build/views/base/` by default): GDS, netlist, LEF, Liberty at three corners, SPEF, the SDC of each mode and grade (`MPS_VIEW_MODES`), pin file |
 | `make views-eco` | Hand-off views of the ECO revision in `build/views/blanking/` and their read-back |
-| `make views-check` | Reads each view back and writes `views_check.txt` beside the views; fails on any mismatch |
+| `make views-check` | Reads each view back and writes `views_check.txt` beside the views; each SDC view is timed against the sign-off run of its grade (`build/signoff/mps`, `build/signoff/mps_150`); fails on any mismatch |
 | `make check-reset-x` | Four-state Icarus run of the RTL through both resets |
 | `make check-scan` | Shifts patterns through every scan chain of a netlist (`SCAN_DB=`) |
 | `make prove-negate` | SAT proof that the CORDIC's prefix negation equals the plain negation at each width it may take |
@@ -285,7 +340,10 @@ are read from the PDK at run time.
 | `make check-fault-flag-leaf` | Plants a blanking flag on a leaf without lane select registers and shows that the own clock check fails |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
-committed files. On this machine, run closure-14's `make signoff` took 3 hours
+committed files. Thread counts are pinned, since the databases repeat exactly
+only at a fixed count: 4 through global route (`MPS_CORES`), 14 in detailed
+routing (`MPS_ROUTE_CORES`), 10 in the timing ECO round (`MPS_ECO_CORES`) and
+4 in the ECO revision (`ECO_THREADS`). On this machine, run closure-14's `make signoff` took 3 hours
 36 minutes from synthesis to `closure5`: layout to GDS 70 minutes (detailed
 routing with antenna repair 43), five ECO rounds of 15 to 41 minutes each,
 their parasitics runs included. The base's sign-off run then took 45 minutes
@@ -311,12 +369,11 @@ ended 72 minutes after the base's own checks.
 | `doc/` | Specification, interface, design review, integration notes |
 | `runs/` | Run table and records |
 
-The Targets table's figures come from run closure-15, `make signoff` of
-commit `dce5388` (RTL of `efeb189`), release 1.0. The 150 MHz figures come
-from runs r11-d (`a669844`) and r11-e (r11-d's tree database taken through
-global routing with the clock layer setting of `01d099e`, then routed and
-given one ECO round), none of them a `make signoff`; the figures under Status
-and Open name their runs and commits, and the earlier runs' figures in `runs/`
-name theirs. The landing checks (`bash .ci/run` on a clean clone with an empty
-HOME) last ran in full on `8c22cfc` (21 minutes with layout runs beside it,
-passed); the commits after it change records and documents only.
+Release 1.1's figures (first Targets table, and the section on release
+1.1) come from run r11-e's layout: sign-off at `a01c0b9` for `mps` and
+`mps_150`, at `380e808` for `mps_eco`'s parts, own checks at `3dfeb5a`,
+views at `3dfeb5a`; the stage figures name runs r11-d (`a669844`) and r11-e.
+Release 1.0's table comes from run closure-15, `make signoff` of `dce5388`
+(RTL of `efeb189`). The earlier runs' figures in `runs/` name theirs. The
+landing checks (`bash .ci/run` on a clean clone with an empty HOME) last ran
+in full on `8c22cfc`; a run on `380e808` is under way.
