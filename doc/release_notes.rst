@@ -9,9 +9,11 @@ Release 1.1 adds a 150 MHz grade of the base: ``clk`` at 6.666 ns and
 the requirements. One layout is built against the 150 MHz constraints and is
 judged at both grades, by ``signoff/mps.toml`` and ``signoff/mps_150.toml``.
 The ECO revision is rebuilt on it and judged at the requirements' grade only.
-Release 1.1 is not cut: no ``make signoff`` of main has run, and no layout of
-main is signed off at either grade. Until it is, release 1.0 below is the
-signed-off release.
+Release 1.1 is not cut. The layout of run r11-e, which main's flow rebuilds
+at its pinned thread counts, reads SIGNOFF PASS under ``signoff run
+--release`` at both grades, but the release run, one ``make signoff`` from a
+clean checkout, has not yet ended. Until it has passed, release 1.0 below is
+the signed-off release.
 
 Changes on main so far:
 
@@ -35,6 +37,14 @@ Changes on main so far:
   from the repository's root, so that ``lock`` is judged.
 - ``make mutant-proofs`` proves the two surviving mutants of other draws
   equivalent (not run in CI).
+- The 150 MHz grade's power is judged on the workload at 6.666 ns.
+- The hand-off views hold the 150 MHz grade's SDC, and their read-back times
+  it against that grade's sign-off run.
+- The own clock check holds the ``clk`` register skew at the slow corner
+  within 0.25 ns (``clock.register_skew``); the floorplan check finds a scan
+  chain's end behind a port buffer.
+- Thread counts are pinned at those of run r11-e, so that ``make signoff``
+  rebuilds its databases.
 
 The README gives the stage figures of the latest run and what is still open.
 
