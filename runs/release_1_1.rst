@@ -189,7 +189,13 @@ the slow corner within 0.25 ns, as release 1.1 asks of the tree. It passed at
 0.575 ns on release 1.0's ECO layout (record "Own checks of the final
 layout"). ``axi_clk``'s 347 registers spread 0.324 ns at slow, against
 0.215 ns in release 1.0; that spread has no bar of its own and is listed as
-open.
+open. Read with sign-off's slow parasitics (late arrival of each register's
+clock pin), the latest 34 are the read data and response registers
+(``regs.s_axi_rdata[*]``, ``regs.s_axi_rresp[1]``) at x 1,945 to 2,022 um,
+y 1,334 to 1,375 um, beside their pins, at 3.747 to 3.752 ns, while the
+earliest (``regs.gen_offset[*]``, around x 1,860 um, y 900 to 970 um) are at
+3.412 ns and the middle 80% lie between 3.419 and 3.500 ns. Why the tree
+reaches that corner late was not traced.
 
 Hand-off views
 --------------

@@ -299,8 +299,11 @@ Open:
   ECO revision, just inside the 0.25 ns aim; the tree stage's estimate was
   0.291 ns (late registers in the lower pin channel: the pulse copies and
   SRAM 9's control registers, not traced further). `axi_clk`'s 347 registers
-  spread 0.324 ns at slow (release 1.0: 0.215 ns); no bar is set on it and
-  its cause is not traced.
+  spread 0.324 ns at slow (release 1.0: 0.215 ns), no bar being set on it:
+  the late end is the 34 read data and response registers
+  (`regs.s_axi_rdata`, `s_axi_rresp`) at the north-east corner beside their
+  pins, about 0.25 ns after the rest (read on r11-e's layout with
+  sign-off's parasitics); why the tree reaches them late is not traced.
 - The register tree's estimate at the tree stage and global route differ
   (release 1.0's tree at global route read 0.11 ns wider than extracted).
 - The views' read-back runs the gate-level bench with the AXI test alone by
@@ -376,4 +379,5 @@ views at `3dfeb5a`; the stage figures name runs r11-d (`a669844`) and r11-e.
 Release 1.0's table comes from run closure-15, `make signoff` of `dce5388`
 (RTL of `efeb189`). The earlier runs' figures in `runs/` name theirs. The
 landing checks (`bash .ci/run` on a clean clone with an empty HOME) last ran
-in full on `8c22cfc`; a run on `380e808` is under way.
+in full on `380e808` and passed in 16.5 minutes, with layout and sign-off
+runs beside them.
