@@ -127,8 +127,14 @@ size, placement, routing, power, slack, exceptions, constrained, frozen,
 parasitics; then bench, size, placement, frozen, goals for
 ``eco_cells_changed``). Every check in them passed: setup +0.630 ns, hold
 +0.025 ns, 100.73 mW, 57 cells changed in sign-off's count (``380e808``).
-``signoff run signoff/mps_eco.toml -D base=closure --release`` was started
-after that; its verdict is given below when it has ended.
+Then ``signoff run signoff/mps_eco.toml -D base=closure --release`` at
+``380e808`` (build folder ``mps_eco-release``)::
+
+    SIGNOFF PASS mps_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+``lock`` and ``frozen`` were judged and passed, and ``record`` passed 19 of
+19 items: setup +0.630 ns (typical +2.501 ns, fast +3.278 ns), hold +0.025 ns
+(shift, fast), 100.73 mW, IR drop 0.111%, DRC 0, 57 cells changed.
 
 Own checks
 ----------
@@ -209,8 +215,12 @@ read-back times it at each corner against ``mps_150``'s slacks::
 
 (LEF and pin file 16, Liberty 3 x 3, SDC 3 modes x 3 corners, GDS 6,
 netlist build and the AXI run at gate level 2; Liberty arcs within 1.1 ps of
-flat timing at every corner). The ECO revision's views (``make views-eco``,
-two SDC modes) are given below when their read-back has ended.
+flat timing at every corner). The ECO revision's views (``make views-eco
+ECO_VIEW_SIGNOFF=build/signoff/eco-record``, the two SDC modes of the
+requirements' grade, timed against the slacks of the ``--record`` parts'
+run, which extracted the same layout)::
+
+    46 passed, 0 failed
 
 The release run r11-f
 ---------------------

@@ -14,8 +14,8 @@ on its way to release 1.1, which adds a 150 MHz grade: one layout built for
 **Release 1.1 is not cut, and main's layout is not signed off as a
 release.** The layout of run r11-e, which main's flow rebuilds at its pinned
 thread counts, reads SIGNOFF PASS under `signoff run --release` at both
-grades (`mps` and `mps_150`); the ECO revision rebuilt on it is being judged.
-The release run r11-f, one `make signoff` of `380e808` from a clean clone, is
+grades (`mps` and `mps_150`), and so does the ECO revision rebuilt on it
+(`mps_eco`). The release run r11-f, one `make signoff` of `380e808` from a clean clone, is
 running. The section on release 1.1 below gives the state.
 
 ![Routed block, run r11-e](doc/images/mps_final_1_1.png)
@@ -97,14 +97,15 @@ and the release run r11-f"):
 - The ECO revision rebuilt on that layout by the existing scripts: 76 cells
   in the own count (57 in sign-off's), its new paths at least +1.5 ns; its
   sign-off parts run with `--record` (bench, size, placement, routing, power,
-  slack, exceptions, constrained, frozen, goals) all pass; its `signoff run
-  --release` is running.
+  slack, exceptions, constrained, frozen, goals) all pass, and `signoff run
+  --release` reads **SIGNOFF PASS** (31 checks, `lock` and `frozen` judged,
+  `record` 19 of 19).
 - Every own check passes on both layouts, after one mend of the floorplan
   check (a chain ending behind a port buffer). The own clock check gained
   `clock.register_skew` (`clk` at slow within 0.25 ns): 0.245 ns on the base
   and 0.249 ns on the ECO revision.
 - The base's hand-off views, now with the 150 MHz grade's SDC, read back
-  52 of 52 items; the ECO revision's views are being read back.
+  52 of 52 items, the ECO revision's 46 of 46.
 - Threads are pinned at r11-e's counts so that `make signoff` rebuilds its
   databases; global placement repeated from r11-d's input came out byte for
   byte the same.
@@ -116,29 +117,28 @@ and the release run r11-f"):
 
 Release 1.1's layout, run r11-e, in three columns: the base judged at the
 requirements' grade (`mps`) and at 150 MHz (`mps_150`), both by `signoff run
---release` at `a01c0b9`, and the ECO revision rebuilt on it (`mps_eco`, its
-sign-off parts with `--record` at `380e808`; its `--release` run is under
-way, so its sign-off cells say what has run). The own checks ran at
+--release` at `a01c0b9`, and the ECO revision rebuilt on it (`mps_eco`, `signoff run --release` at
+`380e808`). The own checks ran at
 `3dfeb5a`. Release 1.0's figures follow in a table of their own. The
 release run r11-f is to rebuild this layout from a clean checkout; until it
 has passed, none of these columns is a release.
 
 | Target | Specification | Base at 7.27 ns (`mps`) | Base at 6.666 ns (`mps_150`) | ECO revision at 7.27 ns (`mps_eco`) |
 |---|---|---|---|---|
-| Core clock, setup | 7.27 ns (150 MHz grade 6.666 ns), setup uncertainty 0.22 ns, 5% derate, slow corner | met, +0.632 ns (`func`, slow); typical +2.501 ns, fast +3.278 ns | met, +0.028 ns (`func`, slow); typical +1.998 ns, fast +2.725 ns | +0.630 ns (slow, `slack` check) |
-| Hold | 0.05 ns uncertainty, fast corner too | met, worst +0.025 ns (`shift`, fast; `func` fast +0.096 ns) | the same | +0.025 ns |
+| Core clock, setup | 7.27 ns (150 MHz grade 6.666 ns), setup uncertainty 0.22 ns, 5% derate, slow corner | met, +0.632 ns (`func`, slow); typical +2.501 ns, fast +3.278 ns | met, +0.028 ns (`func`, slow); typical +1.998 ns, fast +2.725 ns | met, +0.630 ns (`func`, slow); typical +2.501 ns, fast +3.278 ns |
+| Hold | 0.05 ns uncertainty, fast corner too | met, worst +0.025 ns (`shift`, fast; `func` fast +0.096 ns) | the same | met, worst +0.025 ns (`shift`, fast; `func` fast +0.096 ns) |
 | AXI4-Lite clock | twice the core period | 14.54 ns, met | 13.332 ns, met | 14.54 ns, met |
-| Port budgets | pnl_* 2.55 ns in, beam_* 2.9 ns out, s_axi_* 7.3 ns both ways | met; `sdc`, `clocks`, `constrained` pass | met; the same checks pass | `constrained` passes; `sdc` and `clocks` in the `--release` run |
-| Electrical | Liberty and SDC slew, load and fanout limits; a buffer at every port | met (`electrical`, 19 items) | met (19 items) | in the `--release` run |
+| Port budgets | pnl_* 2.55 ns in, beam_* 2.9 ns out, s_axi_* 7.3 ns both ways | met; `sdc`, `clocks`, `constrained` pass | met; the same checks pass | met; the same checks pass |
+| Electrical | Liberty and SDC slew, load and fanout limits; a buffer at every port | met (`electrical`, 19 items) | met (19 items) | met (19 items) |
 | Throughput, latency | one beam sample every 4 cycles; at most 18 cycles plus 4 B_p | 4.00 cycles; 14 cycles | the same bench | 4.00 cycles, blanking run included; 14 cycles |
 | Utilization | 52% at the start | 62.8% routed (cells and SRAMs) | the same layout | 62.8% routed |
 | Outline | 3:2, north edge long | die 2,115.36 x 1,409.94 um, the frozen outline | the same | the same (`frozen` passes) |
 | Size | about 56,000 cells placed | 56,446 placed, 999,435 um2; 84,734 synthesized, 7,074 registers | the same | 56,522 placed, 1,000,700 um2; 84,875 synthesized, 7,082 registers |
 | ECO size | at most 300 cells added or moved | — | — | 57 in sign-off's count (`goals`); 76 added in the own count (8 flag flops, 24 gates, 25 buffers, 19 antenna diodes), none moved, removed or resized |
 | Power | reported | 100.56 mW on the bench workload (clock 31.34 mW, macros 14.48 mW) | 109.67 mW, workload at 6.666 ns (clock 34.18 mW) | 100.73 mW |
-| Static IR drop | 3% per rail | 0.111% (1.33 mV) | 0.121% (1.45 mV) | in the `--release` run |
-| DRC, LVS, antennas, routing | clean | DRC 0, LVS clean, no antenna or router violation | the same | antenna and routing pass; DRC and LVS in the `--release` run |
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** with `--release`, 30 checks, `record` 18 of 18 | **SIGNOFF PASS** with `--release`, 30 checks, `record` 18 of 18 | every check of the `--record` parts passes; `--release` under way |
+| Static IR drop | 3% per rail | 0.111% (1.33 mV) | 0.121% (1.45 mV) | 0.111% (1.33 mV) |
+| DRC, LVS, antennas, routing | clean | DRC 0, LVS clean, no antenna or router violation | the same | the same |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** with `--release`, 30 checks, `record` 18 of 18 | **SIGNOFF PASS** with `--release`, 30 checks, `record` 18 of 18 | **SIGNOFF PASS** with `--release`, 31 checks (`lock` and `frozen` judged), `record` 19 of 19 |
 | Pins | 346 on the north edge in the hub's order | 346, order checked (own floorplan check) | the same layout | the same |
 | SRAM registers | within 50 um of their pins | read 33.2 um, write 40.1 um, address 42.6 um, control 38.6 um at most | the same layout | the same |
 | SRAM clock lead | at least 1.0 ns, slow corner | 1.538 ns (fast 0.713 ns) | the same layout | 1.525 ns (fast 0.708 ns) |
@@ -146,7 +146,7 @@ has passed, none of these columns is a release.
 | Skew and insertion delay | `clk` register skew within 0.25 ns at slow (release 1.1) | `clk` 3.309 to 3.554 ns (0.245 ns), `axi_clk` 3.249 to 3.573 ns (0.324 ns, no bar); fast `clk` 0.136 ns | the same layout | `clk` 0.249 ns, `axi_clk` 0.322 ns |
 | Scan | six chains, every bit shifts through | 6 chains (345, 5 x 1,345), all 7,070 scan cells, every bit out | the same layout | 6 chains with the 8 flags, all 7,078 scan cells, every bit out |
 | Reset, TopMetal2 | outputs known after reset; TopMetal2 empty | both pass | the same | both pass (patched RTL) |
-| Hand-off views | read back | 52 of 52 items, the 150 MHz SDC included | the same views | being read back |
+| Hand-off views | read back | 52 of 52 items, the 150 MHz SDC included | the same views | 46 of 46 items |
 
 Release 1.0 (run closure-15, `make signoff` of `dce5388`; both layouts
 byte for byte those of closure-14, `19c3989`): the base layout to GDS, five
@@ -289,9 +289,9 @@ Open:
   trees from 19 bits and runs one round.
 - Release 1.1 is not cut. The release run r11-f (`make signoff` of
   `380e808` from a clean clone) is running, and its databases are still to
-  be compared with r11-e's. The ECO revision on r11-e's layout passed every
-  sign-off check it has run so far (the `--record` parts); its `--release`
-  run and the read-back of its views are running.
+  be compared with r11-e's (through the tree stage they are byte for byte
+  the same; the global route database holds the same cells, nets and
+  guides, though its file differs by 60 bytes).
 - Hold in shift mode at the fast corner has +0.025 ns (release 1.0:
   +0.083 ns), the smallest margin of the layout; setup at 6.666 ns has
   +0.028 ns.
