@@ -228,5 +228,30 @@ The release run r11-f
 ``make signoff`` of ``380e808`` from a clean clone laid beside the locked
 limits (``/work/rel11``; the locked files copied in, after which ``git
 status`` was empty), with ``build/`` a link to an empty cache folder, started
-at 04:33:54 UTC with nothing else pulled in. Its result and the comparison of
-its databases with r11-e's are given here when it has ended.
+at 04:33:54 UTC with nothing else pulled in.
+
+Its databases against r11-e's (md5 of the files; GDS by KLayout's
+``LayoutDiff``, since the GDS header holds the time of writing):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - r11-f against r11-e
+   * - ``1_synth.odb``, ``2_floorplan.odb``, ``3_3_place_gp.odb``,
+       ``3_place.odb``, ``4_cts.odb``
+     - byte for byte the same
+   * - ``5_1_grt.odb``
+     - same cells (names, masters, places, orientation), same nets with the
+       same pins, guides and rules; the file is 60 bytes longer, and the
+       stage's log is line for line the same but for times
+   * - ``5_2_route.odb``
+     - the same (the flow's own sha1 in the log: ``f2bd8a8c54e0746585ae``
+       in both)
+   * - ``base/6_final.odb``; ``base/6_final.gds``
+     - byte for byte the same; identical layouts
+   * - ``closure/6_final.odb`` (the judged layout); ``closure/6_final.gds``
+     - byte for byte the same (``afa8ba2401bb...``); identical layouts
+
+Its sign-off runs and the ECO revision are given here when they have
+ended.

@@ -288,10 +288,12 @@ Open:
   +0.085 ns (`clk` skew 0.572 ns at slow with those delays). Main keeps carry
   trees from 19 bits and runs one round.
 - Release 1.1 is not cut. The release run r11-f (`make signoff` of
-  `380e808` from a clean clone) is running, and its databases are still to
-  be compared with r11-e's (through the tree stage they are byte for byte
-  the same; the global route database holds the same cells, nets and
-  guides, though its file differs by 60 bytes).
+  `380e808` from a clean clone) rebuilt r11-e's databases byte for byte
+  through the ECO round (`4_cts.odb`, the routed `6_final.odb`, the judged
+  `closure/6_final.odb`; the GDS files are the same layouts by KLayout's
+  layout comparison, their headers differ; the global route database holds
+  the same cells, nets and guides, though its file differs by 60 bytes). Its
+  sign-off runs and the ECO revision are still running.
 - Hold in shift mode at the fast corner has +0.025 ns (release 1.0:
   +0.083 ns), the smallest margin of the layout; setup at 6.666 ns has
   +0.028 ns.
