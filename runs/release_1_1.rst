@@ -253,5 +253,92 @@ Its databases against r11-e's (md5 of the files; GDS by KLayout's
    * - ``closure/6_final.odb`` (the judged layout); ``closure/6_final.gds``
      - byte for byte the same (``afa8ba2401bb...``); identical layouts
 
-Its sign-off runs and the ECO revision are given here when they have
+Time per stage (wall clock; the ECO revision's checks and views of r11-e ran
+beside its first hour):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - r11-f (``380e808``)
+   * - Synthesis and floorplan
+     - 04:33:54 to 04:37:31, 4 min (Yosys 1 min 53 s)
+   * - Placement, with its checks, timing report and picture
+     - 11 min (global placement 7 min 30 s at 4 threads)
+   * - Clock tree
+     - 10 min 43 s
+   * - Global route with repair
+     - 17 min 32 s
+   * - Detailed routing with antenna repair, 14 threads
+     - 54 min 32 s
+   * - Fill, final report, GDS
+     - 7 min (to 06:20:22)
+   * - Layout to GDS in all
+     - 1 hour 46 minutes
+   * - Sign-off's parasitics of the routed base
+     - 3 min 25 s
+   * - The one ECO round, report and GDS included
+     - 06:23:47 to 07:27:35, 64 min
+   * - ``signoff run`` of ``mps`` and ``mps_150``, side by side with the
+       ECO revision
+     - 07:27 to 08:39:46 and 08:40:46, 72 and 73 min (DRC 4,328 s and
+       4,389 s of it)
+   * - Own checks of the base
+     - 08:40 to about 08:46
+   * - ECO revision: synthesis; patch and routing at 4 threads
+     - 07:27:50 to 07:30:20; 07:30 to about 09:00
+
+Release 1.0's run closure-14 took 70 minutes from synthesis to GDS (detailed
+routing 43), five ECO rounds of 15 to 41 minutes each and a sign-off run of
+45 minutes; run closure-15 took 4 hours 4 minutes to its judged layout and
+6 hours 9 minutes in all. Here one ECO round takes the place of five.
+
+Figures by stage, slow corner. r11-f's databases are r11-d's and r11-e's
+byte for byte, so their stage figures (record "The 150 MHz grade: causes at
+their stages") are r11-f's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - r11-f, 6.666 ns
+     - Release 1.0, 6.666 ns
+     - Release 1.0, 7.27 ns (its own grade)
+   * - Tree stage after repair: setup WNS / TNS; ``clk`` spread
+     - +0.044 / 0.00 ns; 0.291 ns
+     - not timed
+     - about +0.08 ns; 0.415 ns
+   * - Global route after repair: setup WNS / TNS; hold at fast
+     - -0.084 / -0.73 ns; +0.050 ns
+     - no repair at this stage
+     - no repair at this stage
+   * - Routed, sign-off's extraction, before any ECO round
+     - -0.517 / -0.52 ns, 2 endpoints; hold at fast +0.037 ns
+     - -1.834 / -272.66 ns, 41 groups
+     - -1.230 ns (closure-12)
+   * - After the ECO round(s), sign-off
+     - one round: +0.028 ns (``mps_150``), +0.632 ns at 7.27 ns (``mps``),
+       hold +0.025 ns; ``clk`` register skew 0.245 ns
+     - five rounds: -0.519 / -154.53 ns
+     - five rounds: +0.085 ns, hold +0.083 ns; ``clk`` skew 0.572 ns
+
+The routed base before the ECO round read 0.56 ns under the tree stage at
+6.666 ns, not within the 0.2 ns that the release aimed at. Its total (-0.52
+ns) is the two endpoints of one overloaded net (``marker_timing.delay_b[56]``,
+1.59 ns of slew); every other endpoint had positive slack. The one ECO round
+mended that net.
+
+``make signoff`` printed for the base::
+
+    SIGNOFF PASS mps: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS mps_150: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``record`` passed 18 of 18 items in each. Every figure of both reports
+equals that of the ``--release`` run of the same configuration on r11-e (the
+report files compared figure by figure, run times left out). The own checks
+on the base: reset X PASS, scan shift PASS (6 chains), floorplan and pins
+23 of 23, clock trees 8, 6, 7 and 6 items (slow and fast, func and shift),
+TopMetal2 2 of 2, all passed.
+
+The ECO revision's sign-off and own checks are given here when they have
 ended.

@@ -15,8 +15,10 @@ on its way to release 1.1, which adds a 150 MHz grade: one layout built for
 release.** The layout of run r11-e, which main's flow rebuilds at its pinned
 thread counts, reads SIGNOFF PASS under `signoff run --release` at both
 grades (`mps` and `mps_150`), and so does the ECO revision rebuilt on it
-(`mps_eco`). The release run r11-f, one `make signoff` of `380e808` from a clean clone, is
-running. The section on release 1.1 below gives the state.
+(`mps_eco`). The release run r11-f, one `make signoff` of `380e808` from a clean clone,
+has rebuilt that layout byte for byte and reads SIGNOFF PASS for `mps` and
+`mps_150`; its ECO revision is still being judged. The section on release
+1.1 below gives the state.
 
 ![Routed block, run r11-e](doc/images/mps_final_1_1.png)
 
@@ -292,8 +294,14 @@ Open:
   through the ECO round (`4_cts.odb`, the routed `6_final.odb`, the judged
   `closure/6_final.odb`; the GDS files are the same layouts by KLayout's
   layout comparison, their headers differ; the global route database holds
-  the same cells, nets and guides, though its file differs by 60 bytes). Its
-  sign-off runs and the ECO revision are still running.
+  the same cells, nets and guides, though its file differs by 60 bytes). In
+  it `mps` and `mps_150` read **SIGNOFF PASS** (30 checks each, `record`
+  18 of 18, every figure equal to r11-e's) and every own check on the base
+  passes; the ECO revision's sign-off in it is still running.
+- The routed base before the ECO round read 0.56 ns under the tree stage at
+  6.666 ns (-0.517 ns against +0.044 ns), not within the 0.2 ns aimed at:
+  the two endpoints of one overloaded net (`marker_timing.delay_b[56]`,
+  1.59 ns of slew), every other endpoint positive. The one ECO round mends it.
 - Hold in shift mode at the fast corner has +0.025 ns (release 1.0:
   +0.083 ns), the smallest margin of the layout; setup at 6.666 ns has
   +0.028 ns.
