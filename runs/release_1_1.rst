@@ -252,6 +252,9 @@ Its databases against r11-e's (md5 of the files; GDS by KLayout's
      - byte for byte the same; identical layouts
    * - ``closure/6_final.odb`` (the judged layout); ``closure/6_final.gds``
      - byte for byte the same (``afa8ba2401bb...``); identical layouts
+   * - ECO revision ``blanking/6_final.odb``; ``blanking/6_final.gds``
+     - byte for byte the same (``025d67298800...``); identical layouts; the
+       own count again 76 cells, new paths' slow setup +0.630 ns
 
 Time per stage (wall clock; the ECO revision's checks and views of r11-e ran
 beside its first hour):
