@@ -343,5 +343,12 @@ on the base: reset X PASS, scan shift PASS (6 chains), floorplan and pins
 23 of 23, clock trees 8, 6, 7 and 6 items (slow and fast, func and shift),
 TopMetal2 2 of 2, all passed.
 
-The ECO revision's sign-off and own checks are given here when they have
-ended.
+The ECO revision's sign-off in r11-f (``signoff run signoff/mps_eco.toml``
+from 09:12 UTC) had passed every check that had ended by 10:14 UTC (lock,
+design, bench, size, structure, placement, crossings, antenna, equiv,
+coverage, macros, grid, frozen, corners, parasitics, slack, electrical,
+exceptions, clocks, constrained, sdc, routing, gatesim, power, lvs, rtl,
+ir), with ``drc`` and ``mutants`` still running and its own checks not yet
+started. That run's verdict and the ECO own checks of r11-f are not in this
+record. Its database is r11-e's byte for byte, on which ``signoff run
+--release`` reads SIGNOFF PASS (31 checks) and the own checks pass.

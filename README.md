@@ -297,7 +297,11 @@ Open:
   the same cells, nets and guides, though its file differs by 60 bytes). In
   it `mps` and `mps_150` read **SIGNOFF PASS** (30 checks each, `record`
   18 of 18, every figure equal to r11-e's) and every own check on the base
-  passes; the ECO revision's sign-off in it is still running.
+  passes. Its `mps_eco` run had passed 28 checks (among them `lock`, `frozen`,
+  `gatesim`, `lvs`, `ir`, `power`, `slack`) with `drc` and `mutants` still
+  running when the session's last commit was made (10:14 UTC), so release
+  1.1 is not cut; the ECO revision's database is r11-e's byte for byte, on
+  which `--release` passed.
 - The routed base before the ECO round read 0.56 ns under the tree stage at
   6.666 ns (-0.517 ns against +0.044 ns), not within the 0.2 ns aimed at:
   the two endpoints of one overloaded net (`marker_timing.delay_b[56]`,
