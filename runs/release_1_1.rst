@@ -348,7 +348,7 @@ from 09:12 UTC) had passed every check that had ended by 10:14 UTC (lock,
 design, bench, size, structure, placement, crossings, antenna, equiv,
 coverage, macros, grid, frozen, corners, parasitics, slack, electrical,
 exceptions, clocks, constrained, sdc, routing, gatesim, power, lvs, rtl,
-ir), with ``drc`` and ``mutants`` still running and its own checks not yet
+ir, mutants: 28 checks), with ``drc`` still running and its own checks not yet
 started. That run's verdict and the ECO own checks of r11-f are not in this
 record. Its database is r11-e's byte for byte, on which ``signoff run
 --release`` reads SIGNOFF PASS (31 checks) and the own checks pass.

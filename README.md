@@ -297,8 +297,8 @@ Open:
   the same cells, nets and guides, though its file differs by 60 bytes). In
   it `mps` and `mps_150` read **SIGNOFF PASS** (30 checks each, `record`
   18 of 18, every figure equal to r11-e's) and every own check on the base
-  passes. Its `mps_eco` run had passed 29 checks (among them `lock`, `frozen`,
-  `gatesim`, `lvs`, `ir`, `power`, `slack`) with `drc` and `mutants` still
+  passes. Its `mps_eco` run had passed 28 checks (among them `lock`, `frozen`,
+  `gatesim`, `lvs`, `ir`, `power`, `slack`, `mutants`) with `drc` still
   running when the session's last commit was made (10:14 UTC), so release
   1.1 is not cut; the ECO revision's database is r11-e's byte for byte, on
   which `--release` passed.
