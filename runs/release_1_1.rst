@@ -328,8 +328,41 @@ their stages") are r11-f's:
 The routed base before the ECO round read 0.56 ns under the tree stage at
 6.666 ns, not within the 0.2 ns that the release aimed at. Its total (-0.52
 ns) is the two endpoints of one overloaded net (``marker_timing.delay_b[56]``,
-1.59 ns of slew); every other endpoint had positive slack. The one ECO round
-mended that net.
+1.59 ns of slew); every other endpoint had positive slack.
+
+The ECO round did not mend that net. Its gate-skew step put a delay cell
+ahead of the AXI read data clock gate, which is useful skew built in a
+routed-database ECO round, where this release meant to build it in the tree
+stage only. From the round's log::
+
+    eco: regs.read_data_gate.gate: 33 registers capture from outside at -0.725 ns and launch to outside with more than 0.4 ns, clock delayed by gate_skew_0
+    eco: 1 of 130 clock gates delayed
+
+``repair_timing`` then took the last endpoint from -0.529 ns to +0.013 ns by
+resizing two gates. A scratch timing session on the judged layout (sign-off's
+slow SPEF, ``mps_150_func.sdc``, the delay cell taken out in memory only)
+read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slow corner, 6.666 ns
+     - With the delay cell (as signed off)
+     - Without it
+   * - ``regs.s_axi_rdata[8]`` setup
+     - +0.028 ns (the layout's worst)
+     - -0.201 ns
+   * - ``axi_clk`` register arrivals
+     - 3.249 to 3.573 ns (0.324 ns)
+     - 3.249 to 3.333 ns (0.084 ns)
+   * - Hold into ``s_axi_rdata``
+     - +0.498 ns
+     - +0.751 ns
+
+The Q net of ``delay_b[56]`` still drives 0.257 pF with 1.615 ns of slew in
+the judged layout. The mend is on that data path at placement and global
+route, so that the ECO round finds no capture miss and adds no delay cell. It
+is not built; the fast corner without the cell was not timed.
 
 ``make signoff`` printed for the base::
 

@@ -305,19 +305,37 @@ Open:
 - The routed base before the ECO round read 0.56 ns under the tree stage at
   6.666 ns (-0.517 ns against +0.044 ns), not within the 0.2 ns aimed at:
   the two endpoints of one overloaded net (`marker_timing.delay_b[56]`,
-  1.59 ns of slew), every other endpoint positive. The one ECO round mends it.
+  1.59 ns of slew), every other endpoint positive.
+- **The ECO round closes that miss with useful skew, which this release
+  meant to build only in the tree stage.** Its gate-skew step (`mps_gate_skew`
+  in `flow/eco_electrical.tcl`, part of the round in `flow/eco_timing.tcl`)
+  put one delay cell (`gate_skew_0`, sg13g2_dlygate4sd1_1, 0.237 ns at slow)
+  ahead of the AXI read data clock gate `regs.read_data_gate`, so that its 33
+  registers (`s_axi_rdata`, `s_axi_rresp[1]`) capture later; it then resized
+  two gates. The overloaded net itself is unchanged: `delay_b[56]`'s Q still
+  drives 0.257 pF with 1.615 ns of slew. With that cell taken out in a scratch
+  timing session on r11-e's judged layout (sign-off's slow SPEF, 6.666 ns),
+  `s_axi_rdata[8]` reads -0.201 ns, so the 150 MHz grade rests on it. The
+  mend belongs at placement and global route (buffer or split that Q net
+  there); it is not built.
+- The `axi_clk` spread of 0.324 ns at slow (release 1.0: 0.215 ns, no bar
+  set) is that delay cell: the 33 gated read data registers at the north-east
+  corner arrive 0.25 ns after the rest, and without the cell the spread is
+  0.084 ns (same scratch session; the paths to the rest have the same depth
+  and a sg13g2_buf_16 at every level).
 - Hold in shift mode at the fast corner has +0.025 ns (release 1.0:
   +0.083 ns), the smallest margin of the layout; setup at 6.666 ns has
   +0.028 ns.
 - The `clk` register skew at slow is 0.245 ns on the base and 0.249 ns on the
-  ECO revision, just inside the 0.25 ns aim; the tree stage's estimate was
-  0.291 ns (late registers in the lower pin channel: the pulse copies and
-  SRAM 9's control registers, not traced further). `axi_clk`'s 347 registers
-  spread 0.324 ns at slow (release 1.0: 0.215 ns), no bar being set on it:
-  the late end is the 34 read data and response registers
-  (`regs.s_axi_rdata`, `s_axi_rresp`) at the north-east corner beside their
-  pins, about 0.25 ns after the rest (read on r11-e's layout with
-  sign-off's parasitics); why the tree reaches them late is not traced.
+  ECO revision, just inside the 0.25 ns aim. The tree stage's estimate was
+  0.291 ns: its late end, the pulse copies of column 0 in the south band,
+  hang on a 915 um leaf feed that the estimate reads at 0.191 ns and the route
+  at 0.089 ns. Routed, the late end is the gated branch of
+  `phase_solver.gen_bank[0].result_gate`, whose balance buffer (a
+  sg13g2_buf_1) global-route repair moved 25 um, adding 0.114 ns to that
+  branch (scratch timing sessions on `4_cts.odb` and the judged layout;
+  balance cells of a larger drive, or fixed beside their gate, are the
+  likely mend, not built).
 - The register tree's estimate at the tree stage and global route differ
   (release 1.0's tree at global route read 0.11 ns wider than extracted).
 - The views' read-back runs the gate-level bench with the AXI test alone by
