@@ -360,9 +360,54 @@ read:
      - +0.751 ns
 
 The Q net of ``delay_b[56]`` still drives 0.257 pF with 1.615 ns of slew in
-the judged layout. The mend is on that data path at placement and global
-route, so that the ECO round finds no capture miss and adds no delay cell. It
-is not built; the fast corner without the cell was not timed.
+the judged layout. It crosses the SRAM field: a sg13g2_sdfrbpq_1 at
+(1880, 741) drives a scan link and a gate beside it, an inverter at
+(1695, 726) whose output runs north to the read mux, and the address
+subtracters of SRAMs 14 and 15 south of the field. Its pin box (781 um) lies
+over three SRAMs, and the route goes round them (1,088 um, 523 um of it on
+Metal4 in the west channel). Read in scratch sessions at the slow corner
+(placement and tree stage on the estimate, global route from the flow's
+report, routed on sign-off's SPEF of the base):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Q load
+     - Q slew
+     - Slack through Q to ``s_axi_rdata[8]``
+   * - Placement, ideal clocks
+     - 0.175 pF
+     - 1.10 ns
+     - +0.697 ns
+   * - Tree stage
+     - 0.175 pF
+     - 1.10 ns
+     - +0.439 ns
+   * - Global route
+     - 0.21 pF
+     - 1.35 ns
+     - -0.02 ns
+   * - Routed, before the ECO round
+     - 0.253 pF
+     - 1.59 ns
+     - -0.516 ns
+
+No repair acted on it. The Liberty limits (0.3 pF, 2.5 ns) were never
+reached, the flow sets no load or slew margin, every register's larger size
+(sg13g2_sdfrbpq_2) is barred in the flow, the post-tree repair saw +0.439 ns,
+and the ECO round's load step starts at 0.255 pF, just above the net's
+0.253 pF. Of 673 signal nets with pins on both sides of an SRAM, only read mux
+paths have less than 0.5 ns of slack routed (``delay_b[56]``,
+``delay_b[25]`` at +0.065 ns, ``delay_b[40]`` at +0.425 ns).
+
+The mend is on this data path at placement, so that the ECO round finds no
+capture miss and adds no delay cell: a buffer beside the driver for the loads
+beyond the SRAM, on every net whose pins straddle a macro. Done in memory on
+``4_cts.odb`` (buffer not legalized), it took the Q load to 0.052 pF and the
+slack through Q to ``s_axi_rdata[8]`` from +0.439 to +2.004 ns. Freeing the
+larger register size outside the SRAM units is the other lever. Neither is
+built, and none of this was routed, extracted or timed at the fast corner.
 
 ``make signoff`` printed for the base::
 

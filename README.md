@@ -316,8 +316,11 @@ Open:
   drives 0.257 pF with 1.615 ns of slew. With that cell taken out in a scratch
   timing session on r11-e's judged layout (sign-off's slow SPEF, 6.666 ns),
   `s_axi_rdata[8]` reads -0.201 ns, so the 150 MHz grade rests on it. The
-  mend belongs at placement and global route (buffer or split that Q net
-  there); it is not built.
+  net crosses the SRAM field and is routed round it, and no repair saw it
+  over a limit (record "Release 1.1: sign-off of run r11-e's layout, and the
+  release run r11-f"). The mend belongs at placement: a buffer beside the
+  driver for the loads beyond the SRAM (in memory on the tree-stage database,
+  +0.439 ns became +2.004 ns on that path). It is not built.
 - The `axi_clk` spread of 0.324 ns at slow (release 1.0: 0.215 ns, no bar
   set) is that delay cell: the 33 gated read data registers at the north-east
   corner arrive 0.25 ns after the rest, and without the cell the spread is
