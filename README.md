@@ -111,9 +111,12 @@ and the release run r11-f"):
 - Threads are pinned at r11-e's counts so that `make signoff` rebuilds its
   databases; global placement repeated from r11-d's input came out byte for
   byte the same.
-- The release run r11-f (`make signoff` of `380e808` from a clean clone
-  beside the locked limits) is running. Release 1.1 is cut only if it reads
-  SIGNOFF PASS for `mps`, `mps_150` and `mps_eco` with every own check.
+- A second release run, r11-g, is running: `make signoff` of `cde4194`
+  (whose flow, sources and sign-off configuration are `380e808`'s; the
+  commits between change records and documents only) from a clean clone
+  beside the locked limits, threads pinned, started at 10:39 UTC. Release 1.1
+  is cut only if one such command reads SIGNOFF PASS for `mps`, `mps_150`
+  and `mps_eco` with every own check passing.
 
 ## Targets
 
