@@ -427,6 +427,22 @@ design, bench, size, structure, placement, crossings, antenna, equiv,
 coverage, macros, grid, frozen, corners, parasitics, slack, electrical,
 exceptions, clocks, constrained, sdc, routing, gatesim, power, lvs, rtl,
 ir, mutants: 28 checks), with ``drc`` still running and its own checks not yet
-started. That run's verdict and the ECO own checks of r11-f are not in this
-record. Its database is r11-e's byte for byte, on which ``signoff run
---release`` reads SIGNOFF PASS (31 checks) and the own checks pass.
+started, when the stop of the session ended it.
+
+The two steps of ``make signoff-eco`` that had not ended were then run alone
+in the same clone, on r11-f's own databases (``signoff run
+signoff/mps_eco.toml -D base=closure --out build/signoff/mps_eco -j 8`` from
+10:39 UTC, then ``make -k eco-own-checks``)::
+
+    PASS  drc          3 of 3 items passed, 4386 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS mps_eco: 31 passed; not applicable: rebuilt, levels, faults
+    signoff mps_eco exit 0 at 2026-12-27T11:52:53Z
+
+The ECO revision's own checks all passed by 11:59 UTC: reset X of the patched
+RTL, scan shift (7,078 scan cells, all in a chain), floorplan and pins 23 of
+23, clock trees 9, 7, 8 and 7 items (slow and fast, func and shift), and
+TopMetal2 2 of 2. Every part of ``make signoff`` has thus passed on r11-f's
+databases, but in two commands, so r11-f is not counted as the one-command
+release run.

@@ -300,11 +300,14 @@ Open:
   the same cells, nets and guides, though its file differs by 60 bytes). In
   it `mps` and `mps_150` read **SIGNOFF PASS** (30 checks each, `record`
   18 of 18, every figure equal to r11-e's) and every own check on the base
-  passes. Its `mps_eco` run had passed 28 checks (among them `lock`, `frozen`,
-  `gatesim`, `lvs`, `ir`, `power`, `slack`, `mutants`) with `drc` still
-  running when the session's last commit was made (10:14 UTC), so release
-  1.1 is not cut; the ECO revision's database is r11-e's byte for byte, on
-  which `--release` passed.
+  passes. The stop of the session ended its `mps_eco` run with `drc` still
+  running (28 checks had passed). The two steps of `make signoff-eco` that
+  had not ended were then run alone in the same clone on r11-f's databases
+  (`signoff run signoff/mps_eco.toml -D base=closure` and `make -k
+  eco-own-checks`): **SIGNOFF PASS** for `mps_eco` (31 checks, `lock` and
+  `frozen` judged, `record` 19 of 19) and every own check of the ECO
+  revision passes. Being two commands, r11-f is not the one-command release
+  run; r11-g is to be that run.
 - The routed base before the ECO round read 0.56 ns under the tree stage at
   6.666 ns (-0.517 ns against +0.044 ns), not within the 0.2 ns aimed at:
   the two endpoints of one overloaded net (`marker_timing.delay_b[56]`,
