@@ -114,9 +114,12 @@ and the release run r11-f"):
 - A second release run, r11-g, is running: `make signoff` of `cde4194`
   (whose flow, sources and sign-off configuration are `380e808`'s; the
   commits between change records and documents only) from a clean clone
-  beside the locked limits, threads pinned, started at 10:39 UTC. Release 1.1
-  is cut only if one such command reads SIGNOFF PASS for `mps`, `mps_150`
-  and `mps_eco` with every own check passing.
+  beside the locked limits, threads pinned, started at 10:39 UTC. By 14:40
+  UTC its databases through the judged layout were r11-e's byte for byte,
+  `mps` and `mps_150` had read SIGNOFF PASS (30 checks each, every figure
+  equal to r11-e's) and every own check of the base had passed; the ECO
+  revision was still being built. Release 1.1 is cut only if this command
+  reads SIGNOFF PASS for `mps_eco` too, with every own check passing.
 
 ## Targets
 
