@@ -1,21 +1,39 @@
 Release notes
 =============
 
-Release 1.1 (in preparation, not released)
-------------------------------------------
+Release 1.1
+-----------
 
 Release 1.1 adds a 150 MHz grade of the base: ``clk`` at 6.666 ns and
 ``axi_clk`` at 13.332 ns in the functional mode, with every other bar as in
 the requirements. One layout is built against the 150 MHz constraints and is
 judged at both grades, by ``signoff/mps.toml`` and ``signoff/mps_150.toml``.
-The ECO revision is rebuilt on it and judged at the requirements' grade only.
-Release 1.1 is not cut. The layout of run r11-e, which main's flow rebuilds
-at its pinned thread counts, reads SIGNOFF PASS under ``signoff run
---release`` at both grades, but the release run, one ``make signoff`` from a
-clean checkout, has not yet ended. Until it has passed, release 1.0 below is
-the signed-off release.
+The ECO revision is rebuilt on it and judged at the requirements' grade only;
+at 150 MHz it is not judged.
 
-Changes on main so far:
+Release 1.1 is commit ``cde4194``. Its ``make signoff`` ran once from a clean
+clone beside the locked limits, threads pinned, with nothing pulled in (run
+r11-g in the run records), and ``mps``, ``mps_150`` and ``mps_eco`` read
+SIGNOFF PASS in that one command, with every own check passing on both
+layouts. Its databases are byte for byte those of run r11-e, on which
+``signoff run --release`` reads SIGNOFF PASS for all three. The commits after
+it add records and documents only.
+
+Known weaknesses of release 1.1:
+
+- The 150 MHz grade's setup margin (+0.028 ns) rests on one delay cell that
+  the timing ECO round put ahead of the AXI read data clock gate, which is
+  useful skew built on the routed database. Without it ``s_axi_rdata[8]``
+  reads -0.201 ns at 6.666 ns. The cause is one register output that crosses
+  the SRAM field and that no repair saw over a limit.
+- The routed base before the ECO round reads 0.56 ns under the tree stage at
+  the slow corner, against an aim of 0.2 ns, from that same net.
+- Hold in shift mode at the fast corner has +0.025 ns, and the ``clk``
+  register skew at slow is 0.245 ns (0.249 ns in the ECO revision) against
+  the 0.25 ns aim.
+- Release 1.0's density misses stand, as the README lists them.
+
+Changes since release 1.0:
 
 - RTL: a pulse copy of the trigger and slot count for each SRAM column and
   band and for each rotator lane, the correlator and the solver; the switch

@@ -1,4 +1,4 @@
-Release 1.1: sign-off of run r11-e's layout, and the release run r11-f
+Release 1.1: sign-off of run r11-e's layout, and the release runs
 =====================================================================
 
 Run r11-e (record "The 150 MHz grade: causes at their stages") is main's flow
@@ -8,8 +8,8 @@ timing ECO round on the routed database with sign-off's parasitics (variant
 ``closure``). No file that the flow reads for those stages changed after
 ``01d099e``. This record gives the whole sign-off of that layout at both
 grades, the ECO revision rebuilt on it, the own checks, the hand-off views,
-what was mended on the way, and the release run that rebuilds it from a clean
-checkout.
+what was mended on the way, and the release runs that rebuild it from a clean
+checkout. The second of them, r11-g, is release 1.1.
 
 The layout was built at 4 threads through global routing, 14 in detailed
 routing and 10 in the ECO round. Those counts are now the defaults
@@ -446,3 +446,94 @@ RTL, scan shift (7,078 scan cells, all in a chain), floorplan and pins 23 of
 TopMetal2 2 of 2. Every part of ``make signoff`` has thus passed on r11-f's
 databases, but in two commands, so r11-f is not counted as the one-command
 release run.
+
+The release run r11-g
+---------------------
+
+``make signoff`` of ``cde4194`` from a clean clone laid beside the locked
+limits (``/work/rel11g``; the locked files copied in, after which ``git
+status`` was empty), with ``build/`` a link to an empty cache folder, started
+at 10:39:00 UTC with nothing else pulled in. The commits from ``380e808`` to
+``cde4194`` change the README, the release notes, this record, the run table
+and a picture, and no file that the flow or sign-off reads for the layout.
+Until 11:59 UTC r11-f's ``mps_eco`` sign-off ran beside it at a lower
+priority, with scratch timing sessions of one or two threads until about
+11:05; after that nothing else ran on the machine.
+
+It ended with::
+
+    SIGNOFF PASS mps: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS mps_150: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS mps_eco: 31 passed; not applicable: rebuilt, levels, faults
+    make signoff exit 0 at 2026-12-27T15:48:52Z
+
+``record`` passed 18 of 18 items for ``mps`` and ``mps_150`` and 19 of 19 for
+``mps_eco``, and every figure of the three reports equals that of the
+``--release`` run of the same configuration on r11-e, run times aside. The
+own checks passed on the base (reset X, scan shift through 6 chains,
+floorplan and pins 23 of 23, clock trees 8, 6, 7 and 6 items, TopMetal2 2 of
+2) and on the ECO revision (reset X of the patched RTL, scan shift with 7,078 scan cells all in a chain, floorplan and pins 23 of 23, clock trees 9, 7, 8 and 7 items, TopMetal2 2 of 2), and the ECO's own count was again 76
+cells within the limit of 300.
+
+Its databases against r11-e's (md5 of the files; GDS by KLayout's
+``LayoutDiff``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - r11-g against r11-e
+   * - ``1_synth.odb``, ``2_floorplan.odb``, ``3_3_place_gp.odb``,
+       ``3_place.odb``, ``4_cts.odb``
+     - byte for byte the same
+   * - ``5_1_grt.odb``
+     - the file is 88 bytes shorter (r11-f's was 60 bytes longer); the routed
+       database made from it is the same byte for byte
+   * - ``5_2_route.odb``, ``base/6_final.odb``, ``closure/6_final.odb``,
+       ``blanking/6_final.odb``
+     - byte for byte the same
+   * - ``6_final.gds`` of the base, ``closure`` and the ECO revision
+     - identical layouts
+
+Time per stage (wall clock):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - r11-g (``cde4194``)
+   * - Synthesis and floorplan
+     - 10:39:00 to 10:42:13, 3 min (Yosys 1 min 48 s)
+   * - Placement, with its checks, timing report and picture
+     - 9 min (global placement 5 min 58 s at 4 threads)
+   * - Clock tree
+     - 9 min 53 s
+   * - Global route with repair
+     - 17 min 45 s
+   * - Detailed routing with antenna repair, 14 threads
+     - 55 min 21 s
+   * - Fill, final report, GDS
+     - 6 min (to 12:21:48)
+   * - Layout to GDS in all
+     - 1 hour 43 minutes
+   * - Sign-off's parasitics of the routed base
+     - 3 min 14 s
+   * - The one ECO round, report and GDS included
+     - 12:25:02 to 13:22:13, 57 min
+   * - ``signoff run`` of ``mps`` and ``mps_150``, side by side with the
+       ECO revision
+     - 13:22 to 14:33:40 and 14:34:29, 71 and 72 min (DRC 4,283 s and
+       4,334 s of it)
+   * - Own checks of the base
+     - 14:33:40 to about 14:40
+   * - ECO revision: synthesis; patch and routing at 4 threads; report and
+       GDS
+     - 13:22:28 to 13:24:41; 13:24:41 to 14:38:49; to 14:54:26
+   * - Sign-off's parasitics of the ECO revision
+     - 14:54:26 to 14:59:08, 5 min
+   * - ``signoff run`` of ``mps_eco``
+     - 15:00:05 to 15:44:40, 45 min (DRC 2,674 s of it, alone on the machine)
+   * - Own checks of the ECO revision
+     - 15:44:40 to 15:48:52, 4 min
+   * - The whole command
+     - 10:39:00 to 15:48:52, 5 hours 10 minutes

@@ -502,6 +502,26 @@ for completeness. Area is standard-cell area without macros.
      - 0
      - 56,446
      - 999,435
+   * - r11-f
+     - ``380e808``
+     - first release run: ``make signoff`` from a clean clone; r11-e's databases byte for byte; ``mps`` and ``mps_150`` SIGNOFF PASS, ``mps_eco`` ended by the session stop and rerun alone on its databases: SIGNOFF PASS (two commands)
+     - +0.028 (extracted, 6.666 ns); +0.632 at 7.27 ns
+     - 0
+     - +0.025 (fast, shift)
+     - 0
+     - 0
+     - 56,446
+     - 999,435
+   * - r11-g
+     - ``cde4194``
+     - release 1.1: ``make signoff`` from a clean clone, exit 0; r11-e's databases byte for byte; ``mps``, ``mps_150`` and ``mps_eco`` SIGNOFF PASS, own checks of both layouts pass
+     - +0.028 (extracted, 6.666 ns); +0.632 at 7.27 ns
+     - 0
+     - +0.025 (fast, shift)
+     - 0
+     - 0
+     - 56,446
+     - 999,435
 
 Records
 -------
@@ -527,4 +547,4 @@ Records
 - The 150 MHz grade: causes at their stages (r10-150 to r11-e)
 - Faster adders for the 150 MHz grade (adders-1 to adders-13)
 - Clock tree, register skew at the gated branches (cts-8 to cts-12, grt-11 to grt-14)
-- Release 1.1: sign-off of run r11-e's layout, and the release run r11-f (r11-e, r11-f)
+- Release 1.1: sign-off of run r11-e's layout, and the release runs (r11-e, r11-f, r11-g)

@@ -7,18 +7,18 @@ measures each channel's transmit phase pulse by pulse against a stored burst
 reference, removes it, and sums the panels into one dual-polarization beam
 sample every four cycles. It is one flat block on IHP SG13G2 at 137.5 MHz with
 16 single-port SRAMs (256 x 32) and an AXI4-Lite register port on a
-synchronous half-rate clock. Release 1.0 is signed off at that grade. Main is
-on its way to release 1.1, which adds a 150 MHz grade: one layout built for
-6.666 ns and judged at both grades.
+synchronous half-rate clock. Release 1.0 is signed off at that grade, and
+release 1.1 adds a 150 MHz grade: one layout built for 6.666 ns and judged at
+both grades.
 
-**Release 1.1 is not cut, and main's layout is not signed off as a
-release.** The layout of run r11-e, which main's flow rebuilds at its pinned
-thread counts, reads SIGNOFF PASS under `signoff run --release` at both
-grades (`mps` and `mps_150`), and so does the ECO revision rebuilt on it
-(`mps_eco`). The release run r11-f, one `make signoff` of `380e808` from a clean clone,
-has rebuilt that layout byte for byte and reads SIGNOFF PASS for `mps` and
-`mps_150`; its ECO revision is still being judged. The section on release
-1.1 below gives the state.
+**Release 1.1 is commit `cde4194`.** Its `make signoff` ran once from a
+clean clone beside the locked limits, threads pinned, with nothing pulled in
+(run r11-g), and `mps`, `mps_150` and `mps_eco` read **SIGNOFF PASS** in that
+one command, with every own check passing on both layouts. Its databases are
+byte for byte those of run r11-e, on which `signoff run --release` reads
+SIGNOFF PASS for all three. The 150 MHz grade's setup margin rests on one
+delay cell that the ECO round put ahead of a clock gate (see Open). The
+commits after `cde4194` add records and documents only.
 
 ![Routed block, run r11-e](doc/images/mps_final_1_1.png)
 
@@ -46,7 +46,7 @@ commits from `dce5388` to `a034d75` add records and documents only; the later
 ones are the work toward release 1.1. The release notes in `doc/` give the
 release's contents and known misses.
 
-## Release 1.1 in progress: the 150 MHz grade
+## Release 1.1: the 150 MHz grade
 
 Release 1.1 adds a 150 MHz grade (`clk` 6.666 ns, `axi_clk` 13.332 ns in
 `func`, every other bar the requirements'; `signoff/mps_150.toml` with the
@@ -87,7 +87,7 @@ release 1.0's base at the same stages:
 | After the ECO rounds, sign-off | -0.519 / -154.53 ns after five rounds (run r10-150) | one round (290 cells added, 623 nets rerouted): setup +0.028 ns, hold +0.025 ns; `clk` register skew 0.245 ns (own check) |
 
 State of release 1.1 (record "Release 1.1: sign-off of run r11-e's layout,
-and the release run r11-f"):
+and the release runs"):
 
 - Run r11-e's layout, judged whole: `signoff run --release` reads **SIGNOFF
   PASS** for `mps` (30 checks, setup +0.632 ns at 7.27 ns) and for `mps_150`
@@ -111,15 +111,15 @@ and the release run r11-f"):
 - Threads are pinned at r11-e's counts so that `make signoff` rebuilds its
   databases; global placement repeated from r11-d's input came out byte for
   byte the same.
-- A second release run, r11-g, is running: `make signoff` of `cde4194`
-  (whose flow, sources and sign-off configuration are `380e808`'s; the
-  commits between change records and documents only) from a clean clone
-  beside the locked limits, threads pinned, started at 10:39 UTC. By 14:40
-  UTC its databases through the judged layout were r11-e's byte for byte,
-  `mps` and `mps_150` had read SIGNOFF PASS (30 checks each, every figure
-  equal to r11-e's) and every own check of the base had passed; the ECO
-  revision was still being built. Release 1.1 is cut only if this command
-  reads SIGNOFF PASS for `mps_eco` too, with every own check passing.
+- The release run r11-g, `make signoff` of `cde4194` (whose flow, sources
+  and sign-off configuration are `380e808`'s) from a clean clone beside the
+  locked limits, threads pinned: **SIGNOFF PASS** for `mps` (30 checks),
+  `mps_150` (30 checks) and `mps_eco` (31 checks, `lock` and `frozen`
+  judged) in that one command, which exited with status 0, and every own
+  check passes on both layouts. Its databases (tree stage, routed base,
+  judged layout, ECO revision) are r11-e's byte for byte, and `record` passes
+  in all three runs. Layout to GDS took 1 hour 43 minutes, the whole command
+  5 hours 10 minutes (10:39:00 to 15:48:52 UTC).
 
 ## Targets
 
@@ -127,9 +127,9 @@ Release 1.1's layout, run r11-e, in three columns: the base judged at the
 requirements' grade (`mps`) and at 150 MHz (`mps_150`), both by `signoff run
 --release` at `a01c0b9`, and the ECO revision rebuilt on it (`mps_eco`, `signoff run --release` at
 `380e808`). The own checks ran at
-`3dfeb5a`. Release 1.0's figures follow in a table of their own. The
-release run r11-f is to rebuild this layout from a clean checkout; until it
-has passed, none of these columns is a release.
+`3dfeb5a`. The release run r11-g (`make signoff` of `cde4194`) rebuilt
+these databases byte for byte and read SIGNOFF PASS for all three. Release
+1.0's figures follow in a table of their own.
 
 | Target | Specification | Base at 7.27 ns (`mps`) | Base at 6.666 ns (`mps_150`) | ECO revision at 7.27 ns (`mps_eco`) |
 |---|---|---|---|---|
@@ -245,7 +245,14 @@ Closed:
   specification (`make synth-units`). `signoff/pending` is empty.
 - An independent review of the pipeline change of RTL freeze, entered in the
   design review.
-- For the 150 MHz grade (release 1.1, in progress): the locked limits copied
+- **Release 1.1 (`cde4194`) is signed off at both grades and in both
+  revisions from one command**: `make signoff` from a clean clone beside the
+  locked limits (run r11-g) reads SIGNOFF PASS for `mps` (30 checks),
+  `mps_150` (30 checks) and `mps_eco` (31 checks, `lock` and `frozen`
+  judged), and every own check passes on both layouts. `signoff run
+  --release` on the same databases (run r11-e) reads SIGNOFF PASS for all
+  three with nothing open.
+- For the 150 MHz grade: the locked limits copied
   in; `signoff/mps_150.toml` (workload at 6.666 ns) and
   `constraints/mps_150_func.sdc`; the flow built against 6.666 ns; each
   cause of release 1.0's misses fixed at its stage and measured there
@@ -295,8 +302,8 @@ Open:
   five rounds, the last with useful skew at 20 registers, bring it to
   +0.085 ns (`clk` skew 0.572 ns at slow with those delays). Main keeps carry
   trees from 19 bits and runs one round.
-- Release 1.1 is not cut. The release run r11-f (`make signoff` of
-  `380e808` from a clean clone) rebuilt r11-e's databases byte for byte
+- The first release run, r11-f (`make signoff` of `380e808` from a clean
+  clone), rebuilt r11-e's databases byte for byte
   through the ECO round (`4_cts.odb`, the routed `6_final.odb`, the judged
   `closure/6_final.odb`; the GDS files are the same layouts by KLayout's
   layout comparison, their headers differ; the global route database holds
@@ -304,13 +311,14 @@ Open:
   it `mps` and `mps_150` read **SIGNOFF PASS** (30 checks each, `record`
   18 of 18, every figure equal to r11-e's) and every own check on the base
   passes. The stop of the session ended its `mps_eco` run with `drc` still
-  running (28 checks had passed). The two steps of `make signoff-eco` that
+  running (28 checks had passed), so release 1.1 was not cut from it. The
+  two steps of `make signoff-eco` that
   had not ended were then run alone in the same clone on r11-f's databases
   (`signoff run signoff/mps_eco.toml -D base=closure` and `make -k
   eco-own-checks`): **SIGNOFF PASS** for `mps_eco` (31 checks, `lock` and
   `frozen` judged, `record` 19 of 19) and every own check of the ECO
-  revision passes. Being two commands, r11-f is not the one-command release
-  run; r11-g is to be that run.
+  revision passes. Being two commands, r11-f is not the release run; r11-g
+  is.
 - The routed base before the ECO round read 0.56 ns under the tree stage at
   6.666 ns (-0.517 ns against +0.044 ns), not within the 0.2 ns aimed at:
   the two endpoints of one overloaded net (`marker_timing.delay_b[56]`,
@@ -327,7 +335,7 @@ Open:
   `s_axi_rdata[8]` reads -0.201 ns, so the 150 MHz grade rests on it. The
   net crosses the SRAM field and is routed round it, and no repair saw it
   over a limit (record "Release 1.1: sign-off of run r11-e's layout, and the
-  release run r11-f"). The mend belongs at placement: a buffer beside the
+  release runs"). The mend belongs at placement: a buffer beside the
   driver for the loads beyond the SRAM (in memory on the tree-stage database,
   +0.439 ns became +2.004 ns on that path). It is not built.
 - The `axi_clk` spread of 0.324 ns at slow (release 1.0: 0.215 ns, no bar
@@ -416,8 +424,9 @@ ended 72 minutes after the base's own checks.
 | `doc/` | Specification, interface, design review, integration notes |
 | `runs/` | Run table and records |
 
-Release 1.1's figures (first Targets table, and the section on release
-1.1) come from run r11-e's layout: sign-off at `a01c0b9` for `mps` and
+Release 1.1 is `cde4194`. Its figures (first Targets table, and the
+section on release 1.1) come from run r11-e's layout, which the release run
+r11-g rebuilt byte for byte with the same figures: sign-off at `a01c0b9` for `mps` and
 `mps_150`, at `380e808` for `mps_eco`'s parts, own checks at `3dfeb5a`,
 views at `3dfeb5a`; the stage figures name runs r11-d (`a669844`) and r11-e.
 Release 1.0's table comes from run closure-15, `make signoff` of `dce5388`
