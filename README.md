@@ -432,5 +432,6 @@ views at `3dfeb5a`; the stage figures name runs r11-d (`a669844`) and r11-e.
 Release 1.0's table comes from run closure-15, `make signoff` of `dce5388`
 (RTL of `efeb189`). The earlier runs' figures in `runs/` name theirs. The
 landing checks (`bash .ci/run` on a clean clone with an empty HOME) last ran
-in full on `380e808` and passed in 16.5 minutes, with layout and sign-off
-runs beside them.
+in full on `57412f5`, the commit that names release 1.1, and passed in 9.5
+minutes with nothing else on the machine (on `380e808`, 16.5 minutes with
+layout and sign-off runs beside them).
