@@ -142,6 +142,7 @@ module mps #(
   mps_regs regs (
     .axi_clk           (axi_clk),
     .axi_rst_n         (axi_rst_n),
+    .core_rst_n        (core_rst_n),
     .scan_en           (scan_en),
     .s_axi_awaddr      (s_axi_awaddr),
     .s_axi_awvalid     (s_axi_awvalid),

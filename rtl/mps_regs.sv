@@ -1,6 +1,7 @@
 module mps_regs (
   input  logic             axi_clk,
   input  logic             axi_rst_n,
+  input  logic             core_rst_n,
   input  logic             scan_en,
 
   input  logic [11:0]      s_axi_awaddr,
@@ -90,6 +91,7 @@ module mps_regs (
   logic        read_data_accept;
   logic        write_address_full_next;
   logic        write_data_full_next;
+  logic        read_address_full_next;
   logic        bvalid_next;
   logic        rvalid_next;
 
@@ -109,11 +111,15 @@ module mps_regs (
   assign read_address_accept  = s_axi_arvalid && s_axi_arready;
   assign read_data_accept     = s_axi_rvalid && s_axi_rready;
 
+  // A read waits while the core is in reset, so that the read data register never loads in an
+  // axi_clk cycle in which the core's synchronized reset is low: the clear of the core registers
+  // then never reaches it within one clk period.
   assign write = write_address_full && write_data_full;
-  assign read  = read_address_full;
+  assign read  = read_address_full && core_rst_n;
 
   assign write_address_full_next = write_address_accept || (write_address_full && !write);
   assign write_data_full_next    = write_data_accept || (write_data_full && !write);
+  assign read_address_full_next  = read_address_accept || (read_address_full && !read);
   assign bvalid_next             = write || (s_axi_bvalid && !response_accept);
   assign rvalid_next             = read || (s_axi_rvalid && !read_data_accept);
 
@@ -130,11 +136,12 @@ module mps_regs (
     end else begin
       write_address_full <= write_address_full_next;
       write_data_full    <= write_data_full_next;
-      read_address_full  <= read_address_accept;
-      s_axi_awready      <= !write_address_full_next && !bvalid_next;
-      s_axi_wready       <= !write_data_full_next && !bvalid_next;
+      read_address_full  <= read_address_full_next;
+      // no handshake while the core is in reset: the port waits for the core's synchronized reset
+      s_axi_awready      <= core_rst_n && !write_address_full_next && !bvalid_next;
+      s_axi_wready       <= core_rst_n && !write_data_full_next && !bvalid_next;
       s_axi_bvalid       <= bvalid_next;
-      s_axi_arready      <= !read_address_accept && !rvalid_next;
+      s_axi_arready      <= core_rst_n && !read_address_full_next && !rvalid_next;
       s_axi_rvalid       <= rvalid_next;
     end
   end
