@@ -247,7 +247,8 @@ the channel's pending coefficients. Otherwise the pending coefficients are
 left as they are. In either case ``PHASE[c]`` and ``MAGNITUDE[c]`` take the
 result. An accepted trigger while the solver runs stops it. The channels not
 yet done keep their pending coefficients, and ``EVENT_COUNT.aborted`` counts
-the stop. A trigger ignored as misaligned does not stop the solver.
+the stop. An accepted trigger in round ``R_s`` starts no solver run and is not
+counted as aborted. A trigger ignored as misaligned does not stop the solver.
 
 Switch
 ~~~~~~
@@ -359,10 +360,12 @@ of two sets.
 A write to any staging register while an apply is pending cancels the apply
 and sets ``STATUS.cancelled``, whatever its ``WSTRB``. So does a register file
 reset. An ``APPLY.request`` while an apply is pending keeps it pending. An
-``APPLY`` write while the core is in reset (including the synchronizer delay
-after ``rst_n`` rises) is answered ``OKAY`` and has no effect. The core then
-keeps its present copy. A new ``APPLY.request`` clears ``STATUS.taken`` and
-``STATUS.cancelled`` and makes the apply pending again.
+``APPLY`` write presented while the core is in reset waits until the core
+reset has ended, and then makes the apply pending (see Resets). A new
+``APPLY.request`` clears ``STATUS.taken`` and ``STATUS.cancelled`` and makes
+the apply pending again. The core takes an ``APPLY`` request, the cancel of a
+staging write and an ``EVENT_COUNT`` clear at the two ``clk`` edges after the
+``axi_clk`` edge at which ``BVALID`` rises.
 
 Where a staging write, an apply request and a trigger meet:
 
@@ -409,7 +412,7 @@ Resets
        coefficients, counters, the core's copy of the configuration and, in the
        ECO revision, the blanking flags return to their defaults. ``beam_valid`` stays low and the ingress is ignored
        until the first trigger after the reset ends. The register file keeps
-       its contents and answers. Core status reads give the reset values.
+       its contents and accepts no AXI transfer until the reset ends.
    * - ``axi_aresetn`` alone
      - 4 ``axi_clk`` cycles
      - The registers return to their defaults and all AXI ready and valid
@@ -428,10 +431,23 @@ pin rises. With ``scan_mode`` high the synchronizers are bypassed and the
 pin acts directly. An AXI transfer that is in flight when ``axi_aresetn`` falls is
 lost. The first AXI request may be presented in the first ``axi_clk`` cycle
 after ``axi_aresetn`` rises. It is accepted once the reset has ended inside
-the block. A trigger in the first cycle after ``rst_n`` rises may fall inside
-the synchronizer delay and be ignored. The same holds in the second cycle. The
-first trigger 3 or more cycles after ``rst_n`` rises is accepted. Until the
+the block. Counting the ``clk`` cycle in which ``rst_n`` rises as cycle 0, a
+trigger in cycles 0 to 2 may fall inside the synchronizer delay and be
+ignored, and the first trigger in cycle 3 or later is accepted. Until the
 first ``beam_valid`` after a core reset the beam data ports carry no meaning.
+
+The AXI4-Lite port accepts no transfer while the core is in reset, the
+synchronizer delay after ``rst_n`` rises included. ``AWREADY``, ``WREADY`` and
+``ARREADY`` are low from the first ``axi_clk`` edge after the ``clk`` edge at
+which the core enters reset until the first ``axi_clk`` edge after the ``clk``
+edge at which it leaves reset, so the last handshake before the core reset can
+fall at the edge at which they go low. A transfer presented while they are low
+waits, is accepted once the core reset has ended inside the block and then
+acts as usual. A read accepted before the core reset whose data have not been
+loaded yet also waits. Its data are loaded and ``RVALID`` rises only after the
+core reset has ended, so it returns the values after the reset. A write
+accepted before the core reset completes, but its action on the core (an
+apply, the cancel of a staging write or an ``EVENT_COUNT`` clear) may be lost.
 
 AXI4-Lite
 ---------
@@ -440,8 +456,10 @@ The slave has one write and one read in flight at a time. Write address and
 data may arrive in either order or together. Each output of the port comes
 from an ``axi_clk`` register, and each input is registered before use, so a
 transfer takes at least three ``axi_clk`` cycles. A read and a write may run at
-the same time. When both reach the same register in the same cycle, the read
-returns the value before the write.
+the same time. A read whose ``AR`` handshake is no later than the later of a
+write's ``AW`` and ``W`` handshakes returns the value before that write, and a
+later read returns the value after it. A read that waits for a core reset
+(see Resets) returns the value after every write accepted before that reset.
 
 Writes honor ``WSTRB`` byte by byte. Writes to read-only registers and to
 unused addresses have no effect. Any address with bits 1:0 not zero is
@@ -544,3 +562,15 @@ status. Fields not listed read as 0.
 ``COEF`` belong to the core and are reset by ``rst_n``. A read returns them as
 they stand one or two ``clk`` cycles before ``RVALID`` rises. Where an event
 and a read meet, the read gives the value before or after the event.
+
+The following edges are counted from a beat on the pins in cycle ``t``. ``d_p``
+changes at the edge that ends cycle ``t + 1`` of its accepted marker, ``B_p``
+and ``range`` at that of the slot 0 beat of the switch round, and ``running``,
+as well as ``pending`` and ``taken`` at a copy, at that of the trigger. The
+misaligned count changes at the edge that ends cycle ``t + 1`` of the
+misaligned trigger, the missing count at the edge that ends cycle ``t + 2`` of
+the beat with the missing sample and the aborted count at the edge that ends
+cycle ``t + 2`` of the trigger that stops the solver. ``solving`` is set at the
+edge that ends cycle ``t + 1`` of the slot 0 beat of round ``R_s`` and cleared
+at that of round ``R_s + 80``, when channel 15 is written, or at that of an
+accepted trigger.

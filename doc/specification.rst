@@ -289,9 +289,11 @@ Register file
 The register file is the AXI4-Lite slave and holds the staging set, the
 ``APPLY`` request and the event-count clear on ``axi_clk``. Every AXI input is
 registered before use and every AXI output comes from a register. ``BVALID``
-rises no earlier than the edge that performs the write. Core status, delays,
-phases, magnitudes and coefficients are read directly from their ``clk``
-registers, which is a timed path because the clocks are synchronous.
+rises no earlier than the edge that performs the write. The ready registers
+load low while the core's synchronized reset is asserted, and an accepted
+read is performed only once that reset has ended. Core status, delays, phases,
+magnitudes and coefficients are read directly from their ``clk`` registers,
+which is a timed path because the clocks are synchronous.
 
 Wrappers
 ~~~~~~~~
