@@ -188,11 +188,11 @@ class Timeline:
         if value != self.last():
             self.changes.append((low, high, value))
 
-    def candidates(self, start, end):
+    def candidates(self, start, end, settled=0):
         base = self.initial
         first = 0
         for index, (low, high, value) in enumerate(self.changes):
-            if high < start:
+            if index < settled or high < start:
                 base = value
                 first = index + 1
         values = [base]
@@ -224,10 +224,174 @@ class Op:
         self.response = OKAY if is_mapped(address) else SLVERR
         self.lost = False
         self.applied = False
+        self.accepted = None
+        self.load = None
+        self.arrival = None
+        self.core_lost = False
 
     def handshake_start(self):
         """First cycle in which both write handshakes may have completed."""
+        if self.accepted is not None:
+            return self.accepted
         return self.cycle + 2 * abs(self.lead)
+
+
+class Transfer:
+    """Edges of one operation at the register file port."""
+
+    def __init__(self):
+        self.issue = None
+        self.address_taken = None
+        self.data_taken = None
+        self.write = None
+        self.load = None
+        self.end = None
+        self.lost = False
+
+
+class Port:
+    """The register file's AXI4-Lite port and the bench's master, one axi_clk edge at a time.
+
+    The core reset synchronizer's output gates the three ready registers and the read. With
+    gated=False it is taken as high throughout, which gives each transfer's timing without the
+    core reset.
+    """
+
+    def __init__(self, stim, gated=True):
+        self.stim = stim
+        self.gated = gated
+        length = stim.end + 4
+        self.core_pin = [0] * length
+        self.axi_pin = [0] * length
+        self.scan = [0] * length
+        level = (0, 0, 0)
+        changes = dict(stim.levels)
+        for cycle in range(length):
+            level = changes.get(cycle, level)
+            self.core_pin[cycle], self.axi_pin[cycle], self.scan[cycle] = level
+        self.core_before, self.core_after = self.synchronize(self.core_pin, 1)
+        self.axi_before, self.axi_after = self.synchronize(self.axi_pin, 2)
+
+    def synchronize(self, pin, step):
+        """Synchronizer output before and after each clk edge; its stages move every step cycles."""
+        before = [0] * len(pin)
+        after = [0] * len(pin)
+        stage_1 = stage_2 = 0
+        for cycle in range(len(pin)):
+            bypass = self.scan[cycle]
+            before[cycle] = pin[cycle] if bypass else stage_2
+            if cycle % step == 0:
+                stage_1, stage_2 = pin[cycle], stage_1
+            after[cycle] = pin[cycle] if bypass else stage_2
+        return before, after
+
+    def live(self, cycle):
+        """A core register updated at this clk edge keeps its value."""
+        before, after = self.core_before, self.core_after
+        return bool(before[cycle] and after[cycle] and before[cycle + 1])
+
+    def play(self):
+        ops = self.stim.ops
+        transfers = [Transfer() for _ in ops]
+        writes = []
+        reads = []
+        next_op = 0
+        held_up = set()
+        state = dict(awready=0, wready=0, bvalid=0, arready=0, rvalid=0,
+                     address_full=0, data_full=0, read_full=0)
+
+        for edge in range(0, self.stim.end, 2):
+            # master
+            if not self.axi_pin[edge]:
+                for entry in writes + reads:
+                    transfers[entry["index"]].lost = True
+                writes, reads = [], []
+                valid = dict(aw=None, w=None, bready=0, ar=None, rready=0)
+            else:
+                while next_op < len(ops) and ops[next_op].cycle <= edge:
+                    op = ops[next_op]
+                    if op.seq and (writes or reads):
+                        break
+                    queue = reads if op.read else writes
+                    if len(queue) >= (2 if op.behind else 1):
+                        if not op.seq:
+                            held_up.add(next_op)
+                        break
+                    entry = dict(index=next_op, aw=False, w=False, ar=False, seen=0, written=False,
+                                 loaded=False)
+                    lead = op.lead
+                    entry["aw_due"] = edge + (-2 * lead if lead < 0 else 0)
+                    entry["w_due"] = edge + (2 * lead if lead > 0 else 0)
+                    queue.append(entry)
+                    transfers[next_op].issue = edge
+                    next_op += 1
+                address = next((e for e in writes if not e["aw"]), None)
+                data = next((e for e in writes if not e["w"]), None)
+                read_address = next((e for e in reads if not e["ar"]), None)
+                valid = dict(
+                    aw=address if address is not None and edge >= address["aw_due"] else None,
+                    w=data if data is not None and edge >= data["w_due"] else None,
+                    bready=int(bool(writes) and writes[0]["seen"] >= ops[writes[0]["index"]].stall),
+                    ar=read_address,
+                    rready=int(bool(reads) and reads[0]["seen"] >= ops[reads[0]["index"]].stall))
+
+            # register file
+            core = self.core_before[edge] if self.gated else 1
+            reset_before = not self.axi_before[edge]
+            address_accept = valid["aw"] is not None and state["awready"]
+            data_accept = valid["w"] is not None and state["wready"]
+            response_accept = state["bvalid"] and valid["bready"]
+            read_address_accept = valid["ar"] is not None and state["arready"]
+            read_data_accept = state["rvalid"] and valid["rready"]
+            write = state["address_full"] and state["data_full"]
+            read = state["read_full"] and core
+            address_full = address_accept or (state["address_full"] and not write)
+            data_full = data_accept or (state["data_full"] and not write)
+            read_full = read_address_accept or (state["read_full"] and not read)
+            bvalid = write or (state["bvalid"] and not response_accept)
+            rvalid = read or (state["rvalid"] and not read_data_accept)
+            if not reset_before:
+                if write:
+                    entry = next((e for e in writes if e["aw"] and e["w"] and not e["written"]), None)
+                    if entry is not None:
+                        entry["written"] = True
+                        transfers[entry["index"]].write = edge
+                if read:
+                    entry = next((e for e in reads if e["ar"] and not e["loaded"]), None)
+                    if entry is not None:
+                        entry["loaded"] = True
+                        transfers[entry["index"]].load = edge
+
+            # handshakes, as the bench takes them before its next edge
+            if valid["bready"] and state["bvalid"] and writes:
+                transfers[writes[0]["index"]].end = edge
+                writes.pop(0)
+            if state["rvalid"] and valid["rready"] and reads:
+                transfers[reads[0]["index"]].end = edge
+                reads.pop(0)
+            if address_accept:
+                valid["aw"]["aw"] = True
+                transfers[valid["aw"]["index"]].address_taken = edge
+            if data_accept:
+                valid["w"]["w"] = True
+                transfers[valid["w"]["index"]].data_taken = edge
+            if read_address_accept:
+                valid["ar"]["ar"] = True
+            if writes and state["bvalid"] and not valid["bready"]:
+                writes[0]["seen"] += 1
+            if reads and state["rvalid"] and not valid["rready"]:
+                reads[0]["seen"] += 1
+
+            state = dict(awready=core and not address_full and not bvalid,
+                         wready=core and not data_full and not bvalid,
+                         bvalid=bvalid,
+                         arready=core and not read_full and not rvalid,
+                         rvalid=rvalid,
+                         address_full=address_full, data_full=data_full, read_full=read_full)
+            reset_after = not (self.axi_after[edge] and self.axi_before[edge + 1] and self.axi_before[edge + 2])
+            if reset_before or reset_after:
+                state = {name: 0 for name in state}
+        return transfers, held_up
 
 
 class Beat:
@@ -489,6 +653,8 @@ class Run:
         self.release = None
         self.last_take = -1 << 30
         self.cycle = 0
+        self.port = None
+        self.settled = []
 
     def fork(self, what):
         index = len(self.fork_log)
@@ -554,6 +720,8 @@ class Run:
         op.applied = True
         self.in_flight.remove(op)
         low, high = op.cycle, op.deadline + WRITE_LATE
+        if op.accepted is not None:
+            low = op.arrival or op.accepted
         address = op.address
         if address in STAGING_FIELDS:
             mask = 0
@@ -562,10 +730,14 @@ class Run:
                     mask |= 0xFF << (8 * byte)
             mask &= STAGING_FIELDS[address]
             self.staging[address] = (self.staging[address] & ~mask) | (op.data & mask)
+            if op.core_lost:
+                return
             if self.pending:
                 self.pending = False
                 self.cancelled = True
                 self.timelines[REG_STATUS].set(self.status(), low, high)
+        elif op.core_lost:
+            return
         elif address == REG_APPLY:
             if op.strobe & 1 and op.data & 1:
                 self.pending = True
@@ -580,6 +752,12 @@ class Run:
     # resets
 
     def core_reset(self, cycle, bypass=False):
+        first_dead = max(cycle - 2, 0)
+        while self.port.live(first_dead):
+            first_dead += 1
+        for op in list(self.in_flight):
+            if op.arrival is not None and op.arrival < first_dead:
+                self.apply_write(op, cycle)
         first, last = (BYPASS_CUT_FIRST, BYPASS_CUT_LAST) if bypass else (RESET_CUT_FIRST, RESET_CUT_LAST)
         for out_cycle in list(self.beams):
             if out_cycle >= cycle + first:
@@ -591,6 +769,7 @@ class Run:
         self.pending = self.taken = self.cancelled = False
         for address, timeline in self.timelines.items():
             timeline.set(CORE_RESET[address], cycle, cycle + RESET_LATE)
+        self.settled.append((cycle, {address: len(timeline.changes) for address, timeline in self.timelines.items()}))
 
     def axi_reset(self, cycle):
         for op in list(self.in_flight):
@@ -627,6 +806,9 @@ class Run:
         elif address == REG_APPLY:
             op.values = [0]
         elif address in STAGING_FIELDS:
+            if op.load is not None and self.cycle < op.load:
+                self.waiting.setdefault(op.load, []).append((op, index, ops))
+                return
             for earlier in self.in_flight:
                 if earlier.address == address and earlier.cycle != op.cycle:
                     raise Ambiguous(f"read at {op.cycle} meets a write in flight to {address:#x}")
@@ -638,7 +820,14 @@ class Run:
         for op in self.stim.ops:
             if op.read and op.values is None and not op.lost:
                 timeline = self.timelines[op.address]
-                op.values = timeline.candidates(op.cycle, op.deadline)
+                if op.load is None:
+                    op.values = timeline.candidates(op.cycle, op.deadline)
+                else:
+                    settled = 0
+                    for cycle, counts in self.settled:
+                        if cycle < op.load:
+                            settled = min(counts[op.address], len(timeline.changes))
+                    op.values = timeline.candidates(op.load, op.load, settled)
                 if len(op.values) > 2:
                     mask = MASK32
                     for value in op.values[1:]:
@@ -648,8 +837,45 @@ class Run:
 
     # main loop
 
+    def port_timing(self):
+        """Edges of every transfer at the port, and how long the core reset holds each.
+
+        A transfer that the core reset holds gets that time on top of its bound, and one axi_clk
+        cycle more because the synchronizer may take a third edge. A read that the reset holds is
+        judged at the edge where the read data register loads. A write's strobes reach the core at
+        the two clk edges after the write, and are lost if the core is in reset at both.
+        """
+        stim = self.stim
+        self.port = Port(stim)
+        held, held_up = self.port.play()
+        free, _ = Port(stim, gated=False).play()
+        if held_up:
+            first = stim.ops[min(held_up)]
+            raise Ambiguous(f"{stim.name}: operation at {first.cycle} is held up by the one before")
+        for op, timing, plain in zip(stim.ops, held, free):
+            if timing.lost or plain.lost:
+                continue
+            if timing.end is None or plain.end is None:
+                raise Ambiguous(f"{stim.name}: operation at {op.cycle} has no response")
+            hold = (timing.end - timing.issue) - (plain.end - plain.issue)
+            if hold > 0:
+                op.deadline += hold + 2
+            if op.read and timing.load - timing.issue > plain.load - plain.issue:
+                op.load = timing.load
+            if not op.read:
+                if hold > 0:
+                    op.accepted = max(timing.address_taken, timing.data_taken)
+                edges = [timing.write + 1, timing.write + 2]
+                arrived = [edge for edge in edges if self.port.live(edge)]
+                op.arrival = arrived[0] if arrived else None
+                op.core_lost = not arrived
+            if timing.end > timing.issue + op.deadline - op.cycle:
+                raise Ambiguous(f"{stim.name}: operation at {op.cycle} ends after its bound")
+
     def play(self):
         stim = self.stim
+        self.port_timing()
+        self.waiting = {}
         ops = sorted(enumerate(stim.ops), key=lambda item: (item[1].cycle, item[0]))
         by_cycle = {}
         for index, op in ops:
@@ -685,6 +911,8 @@ class Run:
 
             for index, op in by_cycle.get(cycle, []):
                 self.issue(op, index, stim.ops)
+            for op, index, ops_list in self.waiting.pop(cycle, []):
+                self.issue_read(op, index, ops_list)
             for op in deadlines.get(cycle, []):
                 if not op.applied:
                     self.apply_write(op, cycle)

@@ -25,6 +25,7 @@ cell.
 | `+test=core_reset` | `rst_n` alone mid-traffic, with a trigger and a read in the first cycle after it, during a status read and during an apply copy, and once with `scan_mode` high one cycle before a beam sample |
 | `+test=axi_reset` | `axi_aresetn` alone mid-traffic, during a pending apply, during a status read, and once with `scan_mode` high while a read response is stalled |
 | `+test=both_resets` | Both resets after random traffic, and in either `clk` cycle of one `axi_clk` cycle while an apply is taken |
+| `+test=core_reset_axi` | The register file port during a core reset: an `APPLY` presented during the reset, pending after it until a trigger takes it, an `APPLY` and a staging write behind it that cancels it after the reset, reads of `STATUS`, `DELAY0` and staging registers presented during the reset, a read taken just before the reset takes hold that returns values after it, transfers at the edges of the reset with `rst_n` falling on and between `axi_clk` edges, among them an `APPLY` whose strobes the reset loses, and a read with `scan_mode` high |
 | `+test=axi` | Reset values, back-to-back transfers, stalls, address and data order, a second read or write presented while the first waits for its response, simultaneous read and write, unused addresses, strobes, read-only registers |
 | `+test=limits` | Clamped buffer delays, negative switch rounds, window 0 with `STATUS.missing` read again before the next pulse's window closes, late phases, a trigger during solving, misaligned triggers until their count saturates and a clear of it by a write to the low byte, a pulse too short for a switch, every panel's range bit set and cleared at buffer delays of 256 and 255 rounds, and a copy onto switches in rounds 0, 1 and 32, which the trigger decides from the staging set, with a burst offset of 150 |
 | `+test=valids` | Missing samples in and out of bursts, counted, the count cleared by writes, and 16,400 beats with every lane missing, so that the count saturates |
@@ -82,7 +83,10 @@ its direction still waits for its response. Any other operation must start at
 its planned cycle, and every transfer must end within its bound (16 `axi_clk`
 cycles plus stalls, and for an operation behind another also that one's bound)
 of its start. The bench fails a run that breaks either rule, because the
-expected values assume them.
+expected values assume them. A transfer that the core reset holds has the time
+it waits, and one more `axi_clk` cycle for a third synchronizer edge, added to
+its bound, and a read held this way is judged at the edge where the read data
+register loads.
 
 ## Free outcomes
 
