@@ -62,7 +62,6 @@
       "+test=core_reset",
       "+test=axi_reset",
       "+test=both_resets",
-      "+test=core_reset_axi",
       "+test=axi",
       "+test=limits",
       "+test=valids",

@@ -694,6 +694,90 @@ def core_reset_test(seed=1):
     ninth = start
     start = stim.random_pulse(start, defaults, rounds)
     stim.place_reads(stim.quiet(ninth, defaults, rounds)[:1], [REG_STATUS, REG_DELAY + 20, REG_COEF + 4])
+
+    # APPLY presented during the core reset, pending after it until a trigger takes it
+    staged = staging_image(base=120, window=14, burst_offset=2, threshold=0,
+                           offsets=[rng.randint(-10, 10) for _ in range(8)], ref=rng.getrandbits(128))
+    cycle = stim.stage(start, staged)
+    fall = cycle + 41
+    stim.core_reset(fall, 25)
+    stim.write(fall + 17, REG_APPLY, 1)
+    stim.read(fall + 107, REG_STATUS)
+    start = fall + 167
+    cfg = Config(staged)
+    first = start
+    start = stim.random_pulse(start, cfg, rounds)
+    stim.place_reads(stim.quiet(first, cfg, rounds)[:1], [REG_STATUS, REG_DELAY])
+
+    # STATUS, DELAY0 and staging reads and an APPLY with a staging write behind it, all during the reset
+    pulse_start = start
+    start = stim.random_pulse(start, cfg, rounds)
+    fall = pulse_start + 4 * 120
+    stim.core_reset(fall, 24)
+    status = stim.read(fall + 6, REG_STATUS)
+    stim.follow(status, 2, True, REG_DELAY)
+    apply = stim.write(fall + 8, REG_APPLY, 1)
+    stim.follow(apply, 2, False, REG_REF + 8, rng.getrandbits(32))
+    stim.read(fall + 40, REG_BASE_DELAY)
+    stim.read(fall + 150, REG_STATUS)
+    stim.read(fall + 190, REG_REF + 8)
+    cfg = Config(stim.shadow)
+    assert stim.apply(fall + 200) < start
+
+    # a read taken just before the reset holds the port, and a staging read behind it
+    pulse_start = start
+    start = stim.random_pulse(start, cfg, rounds)
+    fall = pulse_start + 4 * 150
+    stim.core_reset(fall, 16)
+    held = stim.read(fall, REG_DELAY)
+    stim.follow(held, 4, True, REG_THRESHOLD)
+    stim.read(fall + 70, REG_STATUS)
+    cfg = defaults
+
+    # edges of the reset, with rst_n falling on an axi_clk edge and between two
+    for parity in (0, 1):
+        # read taken at the last open edge, APPLY at the next, read at the first edge after the reset
+        pulse_start = start
+        start = stim.random_pulse(start, cfg, rounds)
+        fall = pulse_start + 4 * 140 + parity
+        stim.core_reset(fall, 20)
+        rise = fall + 20
+        last = fall + 2 + fall % 2
+        release = rise + 2 + rise % 2
+        stim.read(last, REG_STATUS)
+        stim.write(last + 2, REG_APPLY, 1)
+        stim.read(release + 4, REG_DELAY + 4)
+        stim.read(rise + 60, REG_STATUS)
+        cfg = Config(stim.shadow)
+
+        # read loaded at the last open edge with one waiting behind it, and an APPLY taken at the
+        # last open edge, whose strobes the reset loses
+        pulse_start = start
+        start = stim.random_pulse(start, cfg, rounds)
+        fall = pulse_start + 4 * 140 + parity
+        stim.core_reset(fall, 20)
+        rise = fall + 20
+        last = fall + 2 + fall % 2
+        release = rise + 2 + rise % 2
+        early = stim.read(last - 4, REG_STATUS)
+        stim.follow(early, 6, True, REG_DELAY + 12)
+        stim.write(last, REG_APPLY, 1)
+        stim.write(release, REG_BURST_OFFSET, 1 + parity)
+        stim.read(rise + 60, REG_STATUS)
+        stim.read(rise + 100, REG_BURST_OFFSET)
+        cfg = defaults
+
+    # scan_mode high: the pin holds the port without the synchronizer delay
+    pulse_start = start
+    start = stim.random_pulse(start, cfg, rounds)
+    fall = pulse_start + 4 * 150
+    stim.scan_mode(fall - 20, 60)
+    stim.core_reset(fall, 10)
+    stim.read(fall - 2, REG_DELAY + 20)
+    stim.read(fall + 40, REG_STATUS)
+    pulse_start = start
+    start = stim.random_pulse(start, cfg, rounds)
+    stim.place_reads(stim.quiet(pulse_start, cfg, rounds)[:1], [REG_STATUS, REG_DELAY, REG_REF + 8])
     stim.finish(start + 4 * 20)
     return stim
 
@@ -815,100 +899,6 @@ def both_resets_test(seed=1):
     pulse_start = start
     start = stim.random_pulse(start, cfg, rounds)
     stim.place_reads(stim.quiet(pulse_start, cfg, rounds)[:1], [REG_STATUS, REG_DELAY + 8, REG_DELAY + 28])
-    stim.finish(start + 4 * 20)
-    return stim
-
-
-def core_reset_axi_test(seed=1):
-    stim = Scenario("core_reset_axi", seed, shift=2)
-    rng = stim.rng
-    cycle = initial_reset(stim, 8) + 2
-    image = staging_image(base=120, window=14, burst_offset=2, threshold=0,
-                          offsets=[rng.randint(-10, 10) for _ in range(8)], ref=rng.getrandbits(128))
-    defaults = Config()
-    rounds = 180
-
-    # APPLY presented during the core reset, pending after it until a trigger takes it
-    cycle = stim.stage(cycle, image)
-    assert cycle < 593
-    stim.core_reset(593, 25)
-    stim.write(610, REG_APPLY, 1)
-    stim.read(700, REG_STATUS)
-    start = 760
-    cfg = Config(image)
-    first = start
-    start = stim.random_pulse(start, cfg, rounds)
-    stim.place_reads(stim.quiet(first, cfg, rounds)[:1], [REG_STATUS, REG_DELAY])
-
-    # STATUS, DELAY0 and staging reads and an APPLY with a staging write behind it, all during the reset
-    pulse_start = start
-    start = stim.random_pulse(start, cfg, rounds)
-    fall = pulse_start + 4 * 120
-    stim.core_reset(fall, 24)
-    status = stim.read(fall + 6, REG_STATUS)
-    stim.follow(status, 2, True, REG_DELAY)
-    apply = stim.write(fall + 8, REG_APPLY, 1)
-    stim.follow(apply, 2, False, REG_REF + 8, rng.getrandbits(32))
-    stim.read(fall + 40, REG_BASE_DELAY)
-    stim.read(fall + 150, REG_STATUS)
-    stim.read(fall + 190, REG_REF + 8)
-    cfg = Config(stim.shadow)
-    assert stim.apply(fall + 200) < start
-
-    # a read taken just before the reset holds the port, and a staging read behind it
-    pulse_start = start
-    start = stim.random_pulse(start, cfg, rounds)
-    fall = pulse_start + 4 * 150
-    stim.core_reset(fall, 16)
-    held = stim.read(fall, REG_DELAY)
-    stim.follow(held, 4, True, REG_THRESHOLD)
-    stim.read(fall + 70, REG_STATUS)
-    cfg = defaults
-
-    # edges of the reset, with rst_n falling on an axi_clk edge and between two
-    for parity in (0, 1):
-        # read taken at the last open edge, APPLY at the next, read at the first edge after the reset
-        pulse_start = start
-        start = stim.random_pulse(start, cfg, rounds)
-        fall = pulse_start + 4 * 140 + parity
-        stim.core_reset(fall, 20)
-        rise = fall + 20
-        last = fall + 2 + fall % 2
-        release = rise + 2 + rise % 2
-        stim.read(last, REG_STATUS)
-        stim.write(last + 2, REG_APPLY, 1)
-        stim.read(release + 4, REG_DELAY + 4)
-        stim.read(rise + 60, REG_STATUS)
-        cfg = Config(stim.shadow)
-
-        # read loaded at the last open edge with one waiting behind it, and an APPLY taken at the
-        # last open edge, whose strobes the reset loses
-        pulse_start = start
-        start = stim.random_pulse(start, cfg, rounds)
-        fall = pulse_start + 4 * 140 + parity
-        stim.core_reset(fall, 20)
-        rise = fall + 20
-        last = fall + 2 + fall % 2
-        release = rise + 2 + rise % 2
-        early = stim.read(last - 4, REG_STATUS)
-        stim.follow(early, 6, True, REG_DELAY + 12)
-        stim.write(last, REG_APPLY, 1)
-        stim.write(release, REG_BURST_OFFSET, 1 + parity)
-        stim.read(rise + 60, REG_STATUS)
-        stim.read(rise + 100, REG_BURST_OFFSET)
-        cfg = defaults
-
-    # scan_mode high: the pin holds the port without the synchronizer delay
-    pulse_start = start
-    start = stim.random_pulse(start, cfg, rounds)
-    fall = pulse_start + 4 * 150
-    stim.scan_mode(fall - 20, 60)
-    stim.core_reset(fall, 10)
-    stim.read(fall - 2, REG_DELAY + 20)
-    stim.read(fall + 40, REG_STATUS)
-    pulse_start = start
-    start = stim.random_pulse(start, cfg, rounds)
-    stim.place_reads(stim.quiet(pulse_start, cfg, rounds)[:1], [REG_STATUS, REG_DELAY, REG_REF + 8])
     stim.finish(start + 4 * 20)
     return stim
 
@@ -1193,7 +1183,6 @@ SCENARIOS = {
     "core_reset": core_reset_test,
     "axi_reset": axi_reset_test,
     "both_resets": both_resets_test,
-    "core_reset_axi": core_reset_axi_test,
     "axi": axi_test,
     "limits": limits_test,
     "valids": valids_test,

@@ -8,8 +8,8 @@ BENCH_SOURCES = $(BENCH_SRAM)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
                 $(BENCH_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                 tb/sg13g2_slgcp_1.v tb/mps_tb.sv
 BENCH_RUNS = "+test=workload" "+test=phases" "+test=markers" "+test=apply" "+test=core_reset" \
-             "+test=axi_reset" "+test=both_resets" "+test=core_reset_axi" "+test=axi" "+test=limits" \
-             "+test=valids" "+test=workload +seed=2"
+             "+test=axi_reset" "+test=both_resets" "+test=axi" "+test=limits" "+test=valids" \
+             "+test=workload +seed=2"
 
 .PHONY: vectors bench-build bench
 

@@ -22,10 +22,9 @@ cell.
 | `+test=phases` | Bursts at 0, +90, -90 and 180 degrees, a zero burst at threshold 0, then good, good and weak bursts |
 | `+test=markers` | First pulse after reset, missing, late, repeated and misplaced markers, delay changes, pulse lengths that are not multiples of 256 rounds |
 | `+test=apply` | Staging writes and apply requests before, at and after triggers |
-| `+test=core_reset` | `rst_n` alone mid-traffic, with a trigger and a read in the first cycle after it, during a status read and during an apply copy, and once with `scan_mode` high one cycle before a beam sample |
+| `+test=core_reset` | `rst_n` alone mid-traffic, with a trigger and a read in the first cycle after it, during a status read and during an apply copy, and once with `scan_mode` high one cycle before a beam sample. The register file port during the reset: an `APPLY` presented during it and pending after it until a trigger takes it, an `APPLY` cancelled after the reset by a staging write behind it, reads of `STATUS`, `DELAY0` and staging registers, a read taken just before the reset takes hold that returns values after it, transfers at both edges of the reset with `rst_n` falling on and between `axi_clk` edges (among them an `APPLY` whose strobes the reset loses), and a read with `scan_mode` high |
 | `+test=axi_reset` | `axi_aresetn` alone mid-traffic, during a pending apply, during a status read, and once with `scan_mode` high while a read response is stalled |
 | `+test=both_resets` | Both resets after random traffic, and in either `clk` cycle of one `axi_clk` cycle while an apply is taken |
-| `+test=core_reset_axi` | The register file port during a core reset: an `APPLY` presented during the reset, pending after it until a trigger takes it, an `APPLY` and a staging write behind it that cancels it after the reset, reads of `STATUS`, `DELAY0` and staging registers presented during the reset, a read taken just before the reset takes hold that returns values after it, transfers at the edges of the reset with `rst_n` falling on and between `axi_clk` edges, among them an `APPLY` whose strobes the reset loses, and a read with `scan_mode` high |
 | `+test=axi` | Reset values, back-to-back transfers, stalls, address and data order, a second read or write presented while the first waits for its response, simultaneous read and write, unused addresses, strobes, read-only registers |
 | `+test=limits` | Clamped buffer delays, negative switch rounds, window 0 with `STATUS.missing` read again before the next pulse's window closes, late phases, a trigger during solving, misaligned triggers until their count saturates and a clear of it by a write to the low byte, a pulse too short for a switch, every panel's range bit set and cleared at buffer delays of 256 and 255 rounds, and a copy onto switches in rounds 0, 1 and 32, which the trigger decides from the staging set, with a burst offset of 150 |
 | `+test=valids` | Missing samples in and out of bursts, counted, the count cleared by writes, and 16,400 beats with every lane missing, so that the count saturates |
