@@ -79,7 +79,8 @@ signoff-eco:
 
 # reset X of the patched RTL, and the layout checks on the ECO's database with its own parasitics
 eco-own-checks: eco-check-reset-x check-final-scan check-final-floorplan check-final-clock check-final-topmetal2 \
-	check-final-spares check-eco-base-layers
+	check-final-spares check-eco-base-layers \
+	check-final-reset-timing-base-grade
 eco-own-checks: MPS_FINAL = build/flow/results/ihp-sg13g2/mps/$(ECO_VARIANT)
 eco-own-checks: SIGNOFF_OUT = $(ECO_SIGNOFF_OUT)
 eco-own-checks: CHECKS_DIR = $(ECO_CHECKS_DIR)

@@ -34,6 +34,7 @@ read_parasitics
 set ::clock_tree_built 1
 set ::env(MPS_SCAN_ENABLE_FREE) 1
 source $::env(MPS_SDC_FILE)
+source $::env(MPS_ROOT)/constraints/mps_reset_arcs.tcl
 read_parasitics
 
 proc report_slack {when} {

@@ -108,7 +108,7 @@ eco-timing:
 	MPS_DB_IN=$(MPS_WORK)/results/ihp-sg13g2/mps/$(MPS_ECO_SOURCE)/6_final.odb \
 		MPS_DB_OUT=$(MPS_WORK)/results/ihp-sg13g2/mps/$(MPS_ECO_VARIANT)/6_1_fill.odb \
 		MPS_SPEF_SLOW=$(MPS_ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef MPS_SPEF_FAST=$(MPS_ECO_SIGNOFF)/parasitics/fast_1p32V_m40C.spef \
-		MPS_SDC_FILE=$(MPS_FLOW_SDC) MPS_THREADS=$(MPS_ECO_CORES) \
+		MPS_SDC_FILE=$(MPS_FLOW_SDC) MPS_THREADS=$(MPS_ECO_CORES) MPS_ROOT=$(MPS_ROOT) \
 		MPS_REPORTS=$(MPS_WORK)/reports/ihp-sg13g2/mps/$(MPS_ECO_VARIANT) \
 		MPS_ECO_ELECTRICAL=$(MPS_ROOT)/flow/eco_electrical.tcl MPS_ELECTRICAL_MARGIN=$(MPS_ELECTRICAL_MARGIN) \
 		openroad -no_init -exit $(MPS_ROOT)/flow/eco_timing.tcl \

@@ -1,6 +1,9 @@
 # spares held in place, each pin on a tie that it does not abut
 source $::env(MPS_ROOT)/flow/spare_ties.tcl
 
+# the stage's repair times the reset assertion too
+source $::env(MPS_ROOT)/constraints/mps_reset_arcs.tcl
+
 # set here rather than in FASTROUTE_TCL, because the placer reads them too and would inflate the cells
 set_global_routing_layer_adjustment Metal1-Metal2 0.65
 # Metal3 at 0.4: with the SRAM registers in the pin channels, 0.5 left 23 overflows at the one

@@ -8,6 +8,7 @@ source $::env(MPS_ROOT)/flow/sram_clock.tcl
 # port budgets count from the mean arrival of the built tree
 set ::clock_tree_built 1
 source $::env(MPS_SDC_FILE)
+source $::env(MPS_ROOT)/constraints/mps_reset_arcs.tcl
 estimate_parasitics -placement
 
 # a setup margin, because global route reads setup worse than the placement estimate; the

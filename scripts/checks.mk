@@ -17,7 +17,8 @@ MPS_PLAN ?= build/flow/floorplan
 
 .PHONY: own-checks check-final-scan check-final-floorplan check-final-spares
 
-own-checks: check-reset-x check-final-scan check-final-floorplan check-final-clock check-final-topmetal2 check-final-spares
+own-checks: check-reset-x check-final-scan check-final-floorplan check-final-clock check-final-topmetal2 check-final-spares \
+	prove-read-hold prove-copy-guard check-final-reset-timing
 
 check-final-scan:
 	$(MAKE) check-scan SCAN_DB=$(MPS_FINAL)/6_final.odb CHECKS_DIR=$(CHECKS_DIR)/final
@@ -166,3 +167,105 @@ check-fault-eco-wires:
 		else \
 		  echo "FAIL  the wire comparison missed a changed net that the patch does not list"; exit 1; \
 		fi
+
+# A read waits while the core reset is low, so the read data registers' clock gate is closed then.
+# The reset timing check's setup exception from the core reset's clear arcs to those registers rests
+# on this proof, and sign-off's equivalence carries it to the netlist.
+READ_HOLD_SOURCES ?= rtl/mps_clock_gate.sv rtl/mps_regs.sv
+
+.PHONY: prove-read-hold check-fault-read-hold
+
+# registers and latches are cut, so their outputs are free and the proof holds in every state
+read_hold_script = read_slang tb/sg13g2_slgcp_1.v $(READ_HOLD_SOURCES) --top mps_regs; proc; opt_clean; \
+	sat -set core_rst_n 0 -prove read 0 -verify w:read %ci* t:*ff* t:$$dlatch* %u %d
+
+prove-read-hold:
+	mkdir -p $(CHECKS_DIR)/proofs
+	TMPDIR=/tmp yosys -q -l $(CHECKS_DIR)/proofs/read_hold.log -p '$(read_hold_script)' \
+		|| { echo "FAIL read hold: the read data registers may load while the core reset is low"; exit 1; }
+	echo "PASS read hold: no read while the core reset is low"
+
+# the proof must fail on a register file whose read ignores the core reset
+check-fault-read-hold:
+	mkdir -p $(FAULT_DIR)
+	sed 's/assign read  = read_address_full && core_rst_n;/assign read  = read_address_full;/' rtl/mps_regs.sv \
+		> $(FAULT_DIR)/mps_regs_read_free.sv
+	! cmp -s rtl/mps_regs.sv $(FAULT_DIR)/mps_regs_read_free.sv || { echo "FAIL  the fault edit did not apply"; exit 1; }
+	if $(MAKE) --no-print-directory prove-read-hold CHECKS_DIR=$(FAULT_DIR) \
+		READ_HOLD_SOURCES="rtl/mps_clock_gate.sv $(FAULT_DIR)/mps_regs_read_free.sv" > $(FAULT_DIR)/read_hold.txt 2>&1; then \
+		echo "FAIL  the read hold proof passed on a read that ignores the core reset"; exit 1; \
+	else \
+		grep -h 'model found' $(FAULT_DIR)/proofs/read_hold.log | head -n 1; \
+		echo "pass  the read hold proof catches a read that ignores the core reset"; \
+	fi
+
+# Timing of the paths through the clear arcs of registers, which sign-off's timer leaves out: both
+# grades, both modes, both corners, on the parasitics that sign-off extracted from the layout (the
+# same for both grades). The shift mode is one set of constraints for both grades, and the ECO
+# revision is judged at the requirements' grade only.
+RESET_TIMING_BASE_GRADE = mps-func-slow mps-func-fast mps-shift-slow mps-shift-fast
+RESET_TIMING_RUNS = $(RESET_TIMING_BASE_GRADE) mps_150-func-slow mps_150-func-fast
+reset_timing_sdc_mps-func = constraints/mps_func.sdc
+reset_timing_sdc_mps_150-func = constraints/mps_150_func.sdc
+reset_timing_sdc_mps-shift = constraints/mps_shift.sdc
+
+.PHONY: check-final-reset-timing check-final-reset-timing-base-grade check-fault-reset-timing
+.PHONY: $(addprefix check-final-reset-timing-,$(RESET_TIMING_RUNS))
+
+check-final-reset-timing: $(addprefix check-final-reset-timing-,$(RESET_TIMING_RUNS))
+
+check-final-reset-timing-base-grade: $(addprefix check-final-reset-timing-,$(RESET_TIMING_BASE_GRADE))
+
+$(addprefix check-final-reset-timing-,$(RESET_TIMING_RUNS)): check-final-reset-timing-%:
+	mkdir -p $(CHECKS_DIR)/final
+	MPS_DB=$(MPS_FINAL)/6_final.odb MPS_CORNER=$(word 3,$(subst -, ,$*)) \
+		MPS_SDC=$(reset_timing_sdc_$(word 1,$(subst -, ,$*))-$(word 2,$(subst -, ,$*))) \
+		MPS_SPEF=$(SIGNOFF_OUT)/parasitics/$(spef_$(word 3,$(subst -, ,$*))).spef \
+		openroad -no_init -threads 2 -exit scripts/check_reset_timing.tcl \
+		> $(CHECKS_DIR)/final/check_reset_timing_$*.txt 2>&1; \
+		status=$$?; grep -Ev '^(OpenROAD|Features|This program|Components|\[INFO)' $(CHECKS_DIR)/final/check_reset_timing_$*.txt; \
+		exit $$status
+
+# the check must fail when a clear path that it times misses: the clear to Q arc of the register
+# file's apply request, which reaches the core on the next clk edge, made 6 ns slower
+check-fault-reset-timing:
+	mkdir -p $(FAULT_DIR)
+	MPS_DB=$(MPS_FINAL)/6_final.odb MPS_CORNER=slow MPS_SDC=constraints/mps_150_func.sdc \
+		MPS_SPEF=$(SIGNOFF_OUT)/parasitics/$(spef_slow).spef MPS_FAULT=tests/faults/slow_apply_clear.tcl \
+		openroad -no_init -threads 2 -exit scripts/check_reset_timing.tcl > $(FAULT_DIR)/check_reset_timing.txt 2>&1; \
+		status=$$?; grep -E '^(fault|FAIL|PASS)' $(FAULT_DIR)/check_reset_timing.txt; \
+		if [ $$status -ne 0 ] && grep -q '^FAIL reset_timing.setup' $(FAULT_DIR)/check_reset_timing.txt; then \
+		  echo "pass  the reset timing check catches a clear path that misses"; \
+		else \
+		  echo "FAIL  the reset timing check missed a clear path that misses"; exit 1; \
+		fi
+
+# The core uses the configuration only under its copy at a trigger, and a copy is off while the
+# register file reset is asserted, so the clear of the configuration registers never reaches a core
+# register. The staging write only cancels a pending apply, which that reset cancels anyway. The
+# reset timing check's setup exception through both rests on this.
+COPY_GUARD_SOURCES ?= rtl/mps_clock_gate.sv rtl/mps_pulse_control.sv
+copy_guard_script = read_slang tb/sg13g2_slgcp_1.v $(COPY_GUARD_SOURCES) --top mps_pulse_control; proc; opt_clean; \
+	sat -set rf_reset 1 -prove copy 0 -prove cancel status_pending -verify w:copy w:cancel %u %ci* t:*ff* t:$$dlatch* %u %d
+
+.PHONY: prove-copy-guard check-fault-copy-guard
+
+prove-copy-guard:
+	mkdir -p $(CHECKS_DIR)/proofs
+	TMPDIR=/tmp yosys -q -l $(CHECKS_DIR)/proofs/copy_guard.log -p '$(copy_guard_script)' \
+		|| { echo "FAIL copy guard: the core may copy the configuration during a register file reset"; exit 1; }
+	echo "PASS copy guard: no copy while the register file reset is asserted"
+
+# the proof must fail on a copy that ignores the register file reset
+check-fault-copy-guard:
+	mkdir -p $(FAULT_DIR)
+	sed 's/assign cancel = status_pending & (staging_write | rf_reset);/assign cancel = status_pending \& staging_write;/' \
+		rtl/mps_pulse_control.sv > $(FAULT_DIR)/mps_pulse_control_unguarded.sv
+	! cmp -s rtl/mps_pulse_control.sv $(FAULT_DIR)/mps_pulse_control_unguarded.sv || { echo "FAIL  the fault edit did not apply"; exit 1; }
+	if $(MAKE) --no-print-directory prove-copy-guard CHECKS_DIR=$(FAULT_DIR) \
+		COPY_GUARD_SOURCES="rtl/mps_clock_gate.sv $(FAULT_DIR)/mps_pulse_control_unguarded.sv" > $(FAULT_DIR)/copy_guard.txt 2>&1; then \
+		echo "FAIL  the copy guard proof passed on a copy that ignores the register file reset"; exit 1; \
+	else \
+		grep -h 'model found' $(FAULT_DIR)/proofs/copy_guard.log | head -n 1; \
+		echo "pass  the copy guard proof catches a copy that ignores the register file reset"; \
+	fi
