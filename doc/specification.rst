@@ -469,6 +469,50 @@ synchronized reset, and every path between the domains during reset, is a
 timed synchronous path. The effect of each reset alone and its least length are
 given under Resets in the interface specification.
 
+The assertion of a synchronized reset reaches the registers through their clear
+pins, and its paths run on through the cleared registers. The timer leaves the
+clear to Q arcs out of path search unless they are enabled, and sign-off does
+not enable them. The flow's repair steps and the own reset timing check enable
+them, and the check judges every path through a clear pin on the final layout
+at both corners, in both modes and at both grades. The paths below are set
+false with their reasons, and every other path through a clear pin must meet
+setup and hold. These include the register file reset into the core's apply
+state and event counters, and the core reset into the SRAM inputs and
+``beam_valid``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Path
+     - False for
+     - Reason
+   * - A reset into a register that it clears
+     - Setup and hold
+     - The capturing register is held in reset at the capture edge. The
+       synchronizer's last stage keeps its output low for at least one cycle of
+       its clock, and the removal check times the release.
+   * - A reset into a clock gate whose registers it clears
+     - Setup
+     - The gate clocks only registers that are held in reset.
+   * - The core reset into the read data registers
+     - Setup
+     - A read waits while the core reset is low, so the read data registers
+       never load then (the read hold proof on the RTL, which sign-off's
+       equivalence carries to the netlist). Hold stays timed, for a load at the
+       edge at which the reset asserts.
+   * - The register file reset through the configuration and staging write
+       registers
+     - Setup
+     - The core uses the configuration only when it copies it at a trigger. The
+       copy is off while the register file reset is asserted, and that reset
+       cancels a pending apply whatever the staging write (the copy guard proof
+       on the RTL).
+   * - The core reset into the beam data and scan outputs
+     - Setup
+     - The beam data carry no meaning until the first ``beam_valid`` after a
+       core reset, and the scan outputs carry chain data only in ``shift``.
+
 The modes are ``func`` and ``shift``. In ``shift``, ``scan_mode`` and
 ``scan_en`` are high and both clocks run at 40 ns. ``scan_mode`` bypasses the
 reset synchronizers so that the resets are controlled from the pins during
