@@ -65,7 +65,9 @@ proc mps_gates_within {registers} {
     while {$inside && [llength $frontier]} {
       set next {}
       foreach driver $frontier {
-        foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+        set net [get_nets -quiet -of_objects $driver]
+        if {$net eq ""} continue
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
           set cell [get_cells -of_objects $pin]
           if {[regexp {^sg13g2_(buf|inv|clkbuf|clkinv|dlygate)} [get_property $cell ref_name]]} {
             lappend next {*}[get_pins -of_objects $cell -filter "direction == output"]
