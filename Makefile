@@ -13,8 +13,8 @@ include eco/eco.mk
 include eco/layout.mk
 include tests/mutants/proofs.mk
 
-# landing checks: sources and bench, the flow through global placement, and constraints on that database
-test: check-function ci-flow check-early
+# landing checks: sources and bench, the reset proofs, the flow through global placement, and constraints on that database
+test: check-function prove-read-hold prove-copy-guard ci-flow check-early
 
 check-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(JOBS)
