@@ -227,7 +227,7 @@ $(addprefix check-final-reset-timing-,$(RESET_TIMING_RUNS)): check-final-reset-t
 		exit $$status
 
 # the check must fail when a clear path that it times misses: the clear to Q arc of the register
-# file's apply request, which reaches the core on the next clk edge, made 6 ns slower
+# file's apply request, which reaches the core on the next clk edge, made 15 times slower
 check-fault-reset-timing:
 	mkdir -p $(FAULT_DIR)
 	MPS_DB=$(MPS_FINAL)/6_final.odb MPS_CORNER=slow MPS_SDC=constraints/mps_150_func.sdc \

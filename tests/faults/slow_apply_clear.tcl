@@ -1,6 +1,5 @@
-# the register file's apply request clears 6 ns late, so its clear path into the core misses
-set cells [get_cells -quiet {regs.apply_request*}]
+# the register file's apply request switches 15 times slower, so its clear path into the core misses
+set cells [get_cells -quiet {regs.apply_request*} -filter "ref_name =~ *df*"]
 if {[llength $cells] != 1} { error "fault: the apply request register was not found" }
-set name [get_full_name $cells]
-set_annotated_delay -cell -max -from [get_pins $name/RESET_B] -to [get_pins $name/Q] 6.0
-puts "fault: the clear to Q arc of $name annotated to 6.0 ns"
+set_timing_derate -late -cell_delay 15.0 $cells
+puts "fault: cell delays of [get_full_name $cells] derated by 15 (late)"
