@@ -31,6 +31,14 @@ least length are given under Resets in the interface specification. The levels
 of the scan ports in functional operation are given under Ports in the same
 document.
 
+While the core is in reset the AXI4-Lite port accepts no transfer, so a
+master that resets the core alone sees its requests wait until the core reset
+has ended. The block's reset assertion is timed inside the block with the
+timer's clear arcs enabled (Clocks, resets and modes in the specification).
+The hand-off SDC views carry none of those exceptions, because the chip's timer
+leaves the clear arcs out unless they are enabled. A chip that enables them
+must give the block's clear paths the same exceptions.
+
 Pins
 ----
 
