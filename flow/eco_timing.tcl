@@ -345,16 +345,10 @@ report_slack repair
 if {[dict size $changed]} {
   detailed_route -output_drc $::env(MPS_REPORTS)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
 
-  # Rerouted nets can break the antenna rule again. Diodes first, then jumpers: a diode that lands
-  # beside another pin of the net leaves a long Metal2 run into a scan input unprotected below
-  # Metal3 (run r12-d: electrical_21_net25527, ratio 268 at an SCD pin after four diode rounds).
+  # rerouted nets can break the antenna rule again
   set rounds 0
-  while {[check_antennas] && $rounds < 5} {
-    if {$rounds < 2} {
-      repair_antennas
-    } else {
-      repair_antennas -jumper_only
-    }
+  while {[check_antennas] && $rounds < 4} {
+    repair_antennas
     detailed_route -output_drc $::env(MPS_REPORTS)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
     incr rounds
   }
