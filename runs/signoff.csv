@@ -37,7 +37,7 @@ mps_eco,bench_latency_cycles,14
 mps_eco,cell_area_um2,1.0007e+06
 mps_eco,core_area_um2,2.85383e+06
 mps_eco,die_area_um2,2.98253e+06
-mps_eco,eco_cells_changed,57
+mps_eco,eco_cells_changed,0
 mps_eco,excepted_endpoints,10
 mps_eco,exceptions,7
 mps_eco,hold_slack_ns,0.024703
