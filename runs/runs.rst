@@ -622,6 +622,36 @@ for completeness. Area is standard-cell area without macros.
      - 0
      - 
      - 
+   * - r12-d
+     - ``68db93e``
+     - routed base with the AXI port held during a core reset and the clear arcs in repair, sign-off's extraction at 6.666 ns
+     - +0.081
+     - 0.00
+     - +0.010 (fast)
+     - 0
+     - 0
+     - 
+     - 
+   * - r12-d closure
+     - ``68db93e``
+     - one timing round (267 cells added); sign-off 28 of 30 at both grades, antenna (1 net) and slew miss; clk skew 0.251 ns
+     - +0.078
+     - 0.00
+     - +0.075
+     - 
+     - 0
+     - 
+     - 
+   * - eco-metal-5
+     - ``68db93e``
+     - metal-only patch on r12-d's judged layout: 0 cells changed, 162 nets rerouted; frozen, equiv pass, five antenna nets and slew miss
+     - +0.581 (7.27 ns)
+     - 0.00
+     - +0.075
+     - 
+     - 0
+     - 
+     - 
 
 Records
 -------
@@ -652,3 +682,4 @@ Records
 - Metal-only blanking ECO on the spare cells (eco-metal-1)
 - Metal-only blanking ECO on the routed base (eco-metal-2 to eco-metal-4)
 - Release 1.2: spare cells, the slew limit and the base with spares (r12-place-1 to r12-c)
+- Core reset alone: the AXI port held, and the reset assertion timed (r12-d, eco-metal-5)
