@@ -79,6 +79,21 @@ Closed:
   mutants and coverage (100% of lines and branches) run in CI.
 - The flow to GDS and the timing ECO round, deterministic at the pinned
   thread counts.
+- The AXI4-Lite port accepts no transfer while the core is in reset, and a
+  read already accepted waits for the core reset to end. The testbench's
+  `core_reset` run presents transfers during a core reset and fails on the
+  earlier RTL (`b7dda86`).
+- The reset assertion is timed. `constraints/mps_reset_arcs.tcl` enables the
+  timer's clear arcs in the flow's repair steps, with the false paths and
+  their reasons that the specification gives (Clocks, resets and modes), and
+  `make check-final-reset-timing` judges every other path through a clear pin
+  at both grades, modes and corners. Two RTL proofs (`make prove-read-hold`,
+  `make prove-copy-guard`, run in CI) back the exceptions, and each check is
+  seen to fail on a bad input.
+- The interface specification gives the first accepted trigger after a core
+  reset by cycle, the order of a read and a write of one register by their
+  handshakes, when a write acts on the core, and the edge at which each core
+  field and `STATUS.solving` changes.
 
 Open:
 - Release 1.2 is being built on main, and main's layout is not signed off;
@@ -88,23 +103,31 @@ Open:
   cells held in place, registers taken off the clock trunks, a timing round
   on the routed database that adds no cell on a clock path, plain SDC views,
   and the blanking revision as a metal-only patch on the spares.
-- Run r12-c (`e56c191`), main's latest layout: its routed base reads setup
-  +0.051 ns at 6.666 ns with sign-off's extraction, against -0.022 ns at the
-  tree stage, and passes 29 of the 30 sign-off checks at 150 MHz, DRC and
-  LVS among them. `electrical` fails: 129 pins over the 1.0 ns slew limit at
-  the slow corner, and 135 (worst 1.567 ns) after the timing round on the
-  routed database. The `clk` register skew is 0.281 ns against the 0.25 ns
-  aim. Both stand in `signoff/pending` with their causes.
-- The metal-only patch on r12-c's judged layout (run eco-metal-4) uses 51
-  spares, changes no cell and reroutes exactly 141 nets with every other net
-  held. It passes sign-off's `frozen` (base layers included), `equiv`,
-  `routing` and `slack` (setup +0.639 ns, hold +0.067 ns at 7.27 ns); two of
-  its nets break the antenna rule, listed in `signoff/pending`. At 150 MHz
-  the ECO revision is not asked for, as in release 1.1.
-- Still to come: a base that passes sign-off at both grades with every own
-  check, the ECO revision's whole sign-off and own checks on it, the views
-  of both revisions, and the release run. The figures above come from the
-  flow of `e56c191` (base) and `fd65efe` (patch).
+- Run r12-d (flow of `68db93e`), main's latest layout, whole sign-off runs
+  of `mps`, `mps_150` and `mps_eco` on its judged layout: 28 checks pass in
+  each, DRC, LVS, IR drop, `equiv` and `slack` among them (setup +0.682 ns at
+  7.27 ns, +0.078 ns at 6.666 ns, hold +0.075 ns). The verdicts as run were
+  SIGNOFF FAIL. `antenna` fails on one net that the timing round added
+  (ratio 268 against 200), and `electrical` on the 1.0 ns slew limit (86
+  pins at the slow corner, worst 1.802 ns, and 9 at the typical one). The
+  ECO revision's `record` failed on release 1.1's 57 changed cells, and the
+  record now holds the metal-only patch's 0. Each miss stands in
+  `signoff/pending` by item, with its figure and cause, and
+  `signoff run --only electrical,antenna` then reads OPEN for all three. No
+  whole run was repeated with those rows.
+- The metal-only patch on r12-d (run eco-metal-5) changes no cell, reroutes
+  exactly its 162 nets, and passes `frozen` (base layers included), `equiv`
+  and the base-layer GDS comparison. Five nets break the antenna rule, the
+  base's one and four of the patch. At 150 MHz the ECO revision is not asked
+  for, as in release 1.1.
+- Every own check passes on both layouts except the `clk` register skew,
+  0.251 ns against the 0.25 ns aim (pending). The reset timing check's worst
+  clear path is +0.351 ns at 6.666 ns and the slow corner.
+- Still to come: the slew margin in the flow's repair, the antenna mend of the
+  timing round and of the patch, the views of both revisions, and the release
+  run. The figures above come from run r12-d (runs/reset_timing_1.rst),
+  built with the flow of `68db93e` and judged with the sign-off configuration
+  of `730d7b9`; the pending rows and the ECO revision's record came after.
 - No metal or active fill is in the flow, and sign-off does not ask for the
   kit's density rules. The integration notes (Fill and density) leave the
   fill to the chip.
@@ -125,13 +148,13 @@ CI runs `bash .ci/run`, which checks for the tools and then runs `make test`.
 
 | Command | What it does |
 |---|---|
-| `make test` | The landing checks: `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its constraint, supply, macro and floorplan checks, and `signoff run --early` on that database |
+| `make test` | The landing checks: `signoff run --only lock,design,bench,coverage,mutants`, the two reset proofs, the flow through global placement with its constraint, supply, macro and floorplan checks, and `signoff run --early` on that database |
 | `make bench` | Builds the testbench with Verilator and runs the eleven runs |
 | `make place` | Synthesis, floorplan, power grid and placement in `build/flow/` |
 | `make cts`, `grt`, `route`, `final` | Clock trees, global routing, detailed routing, fill and GDS of the flow variant `base` |
 | `make signoff` | Both grades and both revisions from the sources: layout to GDS, one timing ECO round (variant `closure`), then `signoff/mps.toml` with the own checks, `signoff/mps_150.toml` and `make signoff-eco` side by side. It fails if any of them fails |
 | `make signoff-eco` | The ECO revision on the base named by `ECO_BASE`, its sign-off run and own checks |
-| `make own-checks` | The own checks on the final layout |
+| `make own-checks` | The own checks on the final layout, the reset timing check among them |
 | `make views`, `make views-check` | Hand-off views of one revision and their read-back |
 
 The release notes (Release 1.1, Commands) describe every target. `build/` may
