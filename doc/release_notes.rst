@@ -34,21 +34,28 @@ and 1.1 remain the signed-off ones.
   resolved clock arrivals (run views-8).
 * A short README, with the history moved into these notes and the run
   records.
+* The AXI4-Lite port accepts no transfer while the core is in reset, and a
+  read already accepted waits for the core reset to end (interface
+  specification, Resets). The ``core_reset`` run of the testbench covers it.
+* The reset assertion is timed with the timer's clear arcs enabled, in the
+  flow's repair steps and in the own reset timing check at both grades, modes
+  and corners, with the false paths that the specification lists (Clocks,
+  resets and modes) and two RTL proofs behind them.
 
-The latest layout, run r12-c, routes its base within 0.2 ns of the tree
-stage (setup +0.051 ns at 6.666 ns with sign-off's extraction) and passes 29
-of the 30 sign-off checks at 150 MHz, DRC, LVS and IR drop among them. It
-misses the 1.0 ns slew limit on 129 pins once routed (135 after the timing
-round) and the 0.25 ns ``clk`` register skew aim (0.281 ns). The metal-only
-patch on r12-c's judged layout changed no cell, rerouted exactly its 141 nets
-with every other net held, and passed ``frozen``, ``equiv``, ``routing`` and
-``slack``, with two antenna breaks left. The runs and
-their figures are in the run records (Release 1.2: spare cells, the slew limit
-and the base with spares; Metal-only blanking ECO on the routed base). Still
-open: a routed base that
-passes sign-off at both grades with every own check, the metal-only patch on
-that base with its routing converged among the held nets, the ECO revision's
-sign-off, the views of both revisions, and the release run.
+The latest layout, run r12-d, was judged in whole sign-off runs of ``mps``,
+``mps_150`` and ``mps_eco``. Each passed 28 checks, DRC and LVS among them,
+with setup +0.682 ns at 7.27 ns and +0.078 ns at 6.666 ns. Each failed
+``electrical`` on the 1.0 ns slew limit (86 pins at the slow corner, worst
+1.802 ns) and, in the base, ``antenna`` on one net that the timing round added.
+The metal-only patch on it changed no cell, rerouted exactly its 162 nets and
+passed ``frozen`` and ``equiv``, with five nets over the antenna rule. These
+misses stand in ``signoff/pending`` by item, and the ``clk`` register skew
+reads 0.251 ns against the 0.25 ns aim. The runs and their figures are in the
+run records (Release 1.2: spare cells, the slew limit and the base with spares;
+Metal-only blanking ECO on the routed base; Core reset alone: the AXI port
+held, and the reset assertion timed). Still open: a routed base that passes
+sign-off at both grades with every own check, the ECO revision's sign-off on
+it, the views of both revisions, and the release run.
 
 Release 1.1
 -----------
