@@ -251,3 +251,8 @@ The release run from a clean checkout was not run for this layout, and no
 whole sign-off run was repeated after the pending rows changed. The routed
 base (variant ``base``) was judged only by the reset timing check at the slow
 corner and by the timing round's own report.
+
+The clear-pin trace of ``constraints/mps_reset_arcs.tcl`` prints 58 warnings
+(``STA-0101 object 'NULL' not found``) while it traces the clock gates' sinks.
+All 130 gates were found to clock only registers of their own reset, but the
+source of the warnings was not found.
