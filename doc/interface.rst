@@ -440,13 +440,14 @@ The AXI4-Lite port accepts no transfer while the core is in reset, the
 synchronizer delay after ``rst_n`` rises included. ``AWREADY``, ``WREADY`` and
 ``ARREADY`` are low from the first ``axi_clk`` edge after the ``clk`` edge at
 which the core enters reset until the first ``axi_clk`` edge after the ``clk``
-edge at which it leaves reset, so the last handshake before the core reset can
-fall at the edge at which they go low. A transfer presented while they are low
+edge at which it leaves reset, so a handshake can still fall at the edge at
+which they go low, up to one ``axi_clk`` cycle after the core has entered
+reset. A transfer presented while they are low
 waits, is accepted once the core reset has ended inside the block and then
-acts as usual. A read accepted before the core reset whose data have not been
-loaded yet also waits. Its data are loaded and ``RVALID`` rises only after the
+acts as usual. A read accepted up to that edge whose data have not been loaded yet
+also waits. Its data are loaded and ``RVALID`` rises only after the
 core reset has ended, so it returns the values after the reset. A write
-accepted before the core reset completes, but its action on the core (an
+accepted up to that edge completes, but its action on the core (an
 apply, the cancel of a staging write or an ``EVENT_COUNT`` clear) may be lost.
 
 AXI4-Lite

@@ -466,7 +466,7 @@ asynchronous input that reaches only the first stage of its synchronizer. The
 constraints bound that wire (5 ns for ``rst_n``, 10 ns for ``axi_aresetn``,
 without clock latency) and give it no hold check. Every path from a
 synchronized reset, and every path between the domains during reset, is a
-timed synchronous path. The effect of each reset alone and its least length are
+synchronous path, and each is timed except the false paths listed below. The effect of each reset alone and its least length are
 given under Resets in the interface specification.
 
 The assertion of a synchronized reset reaches the registers through their clear

@@ -81,8 +81,9 @@ Closed:
   thread counts.
 - The AXI4-Lite port accepts no transfer while the core is in reset, and a
   read already accepted waits for the core reset to end. The testbench's
-  `core_reset` run presents transfers during a core reset and fails on the
-  earlier RTL (`b7dda86`).
+  `core_reset` run presents an apply, a staging write, core and register-file
+  reads and transfers at both reset edges on both `axi_clk` phases during a
+  core reset alone, and checks each response against the model.
 - The reset assertion is timed. `constraints/mps_reset_arcs.tcl` enables the
   timer's clear arcs in the flow's repair steps, with the false paths and
   their reasons that the specification gives (Clocks, resets and modes), and
