@@ -69,6 +69,11 @@ proc mps_mend_drivers {drivers} {
     # an SRAM register (FIRM, placed at its pin) keeps its size and gets the buffer: an upsized one
     # would move in legalization
     set firm [expr {[$inst getPlacementStatus] eq "FIRM"}]
+    # a sg13g2_buf_8 has no stronger cell, and another one beside it would drive the same wire
+    if {$master eq "sg13g2_buf_8"} {
+      puts "eco: $reason: $name is a sg13g2_buf_8, left as it is"
+      continue
+    }
     set stronger [expr {($buffer || $firm) ? "" : [mps_stronger $master]}]
     if {$stronger ne ""} {
       replace_cell $name $stronger
@@ -76,17 +81,34 @@ proc mps_mend_drivers {drivers} {
       incr upsized
     } else {
       while {[$block findInst electrical_$index] ne "NULL"} { incr index }
+      # A register's scan input stays on the driver's own net where other loads move: the chain's
+      # next register lies beside the driver, and on the buffer's net the scan input got a long
+      # Metal2 run that no diode protected (run r12-d: electrical_21 drove
+      # gen_buffer[8].buffer.read_data[11] SCD and a gate 320 um away, antenna ratio 268). The
+      # scan input shares the net's slew, so it is kept whether or not it was listed over.
       set loads {}
+      set scan_loads {}
+      set kept 0
       foreach iterm [[$driver getNet] getITerms] {
-        if {[$iterm isInputSignal]} {
-          lappend loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {![$iterm isInputSignal]} continue
+        set load "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+          lappend scan_loads [sta::find_pin $load]
+          continue
         }
+        lappend loads [sta::find_pin $load]
+      }
+      # a driver of scan inputs alone moves them all
+      if {![llength $loads]} {
+        set loads $scan_loads
+      } else {
+        set kept [llength $scan_loads]
       }
       set location [$inst getLocation]
       insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
         -location [list [expr {[lindex $location 0] / double($units)}] [expr {[lindex $location 1] / double($units)}]] \
         -buffer_name electrical_$index -net_name electrical_${index}_net
-      puts "eco: $reason: $name $master buffered by electrical_$index"
+      puts "eco: $reason: $name $master buffered by electrical_$index ($kept scan inputs kept on the driver)"
       incr index
       incr buffered
     }
@@ -108,7 +130,12 @@ proc mps_add_driver {drivers_var name reason {buffer 0}} {
     puts "eco: $reason: a clock net, left as built"
     return
   }
-  if {![dict exists $drivers [$inst getName]]} { dict set drivers [$inst getName] [list $driver $reason $buffer] }
+  # a driver gets a buffer where any of its pins is far over its limit
+  if {![dict exists $drivers [$inst getName]]} {
+    dict set drivers [$inst getName] [list $driver $reason $buffer]
+  } elseif {$buffer} {
+    dict set drivers [$inst getName] [lreplace [dict get $drivers [$inst getName]] 2 2 1]
+  }
 }
 
 proc mps_mend_electrical {margin} {

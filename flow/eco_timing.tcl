@@ -342,15 +342,90 @@ report_slack repair
 
 # a round that changed nothing keeps its routing, since the detailed router alone takes about ten
 # minutes at this size
-if {[dict size $changed]} {
+proc mps_detailed_route {} {
   detailed_route -output_drc $::env(MPS_REPORTS)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
-
   # rerouted nets can break the antenna rule again
   set rounds 0
   while {[check_antennas] && $rounds < 4} {
     repair_antennas
     detailed_route -output_drc $::env(MPS_REPORTS)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
     incr rounds
+  }
+}
+
+# The routed round read as sign-off reads it: the platform's extraction rules (the same rules as
+# the kit's) on the detailed routes, one extraction for both corners. The nets that the round
+# added or rerouted had no wires when repair judged them, and its diodes load them further: in
+# run r12-d, repair's fanout split left sg13g2_buf_1 cells driving the base's long write-word nets
+# (slew 1.80 ns at the slow corner, against 0.36 ns on the routed base).
+proc mps_extract {pass} {
+  set spef $::env(MPS_REPORTS)/eco_extract_$pass.spef
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+  write_spef $spef
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+}
+
+# pins over the limit itself at the slow corner, with the extracted wires
+proc mps_count_over {} {
+  set over 0
+  foreach item [mps_near_limit 1.0] { incr over }
+  return $over
+}
+
+if {[dict size $changed]} {
+  mps_detailed_route
+
+  # Extraction, then mending of every driver whose pins come over MPS_EXTRACTED_MARGIN of a slew
+  # or load limit (the extraction reads the wires as routed, so the margin is smaller than the one
+  # that the routed base's mending keeps for rerouting), legalization of the mended cells alone and an incremental route, until no pin is within
+  # the margin, at most three passes.
+  set pass 0
+  while 1 {
+    mps_extract $pass
+    report_slack "extracted $pass"
+    set near [mps_near_limit $::env(MPS_EXTRACTED_MARGIN)]
+    puts "eco: extraction $pass: [llength $near] pins over $::env(MPS_EXTRACTED_MARGIN) of a slew or load limit, [mps_count_over] over it"
+    if {![llength $near] || $pass >= 3} break
+    incr pass
+    set snapshot {}
+    foreach inst [$block getInsts] {
+      dict set snapshot [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+    }
+    global_route -start_incremental
+    mps_mend_electrical $::env(MPS_EXTRACTED_MARGIN)
+    set locked {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![dict exists $snapshot $name]} continue
+      lassign [dict get $snapshot $name] master location status
+      if {$status ni {PLACED FIRM} || $master ne [[$inst getMaster] getName]} continue
+      $inst setPlacementStatus LOCKED
+      lappend locked [list $inst $status]
+    }
+    detailed_placement
+    foreach entry $locked { [lindex $entry 0] setPlacementStatus [lindex $entry 1] }
+    check_placement -verbose
+    set touched {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $snapshot $name]} {
+        lassign [dict get $snapshot $name] master location
+        if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+      }
+    }
+    foreach net [dict values $touched] {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    puts "eco: electrical pass $pass: [expr {[llength [$block getInsts]] - [dict size $snapshot]}] cells added, [dict size $touched] nets rerouted"
+    global_route -end_incremental -allow_congestion -congestion_report_file $::env(MPS_REPORTS)/eco_congestion_$pass.rpt
+    mps_detailed_route
   }
 } else {
   puts "eco: nothing changed, the routing stands"

@@ -99,6 +99,9 @@ MPS_ECO_SOURCE ?= base
 MPS_ECO_SIGNOFF ?= $(MPS_ROOT)/build/signoff/mps
 # a driver is mended from this fraction of its slew or load limit on (flow/eco_electrical.tcl)
 MPS_ELECTRICAL_MARGIN ?= 0.85
+# and, once the round is routed and extracted, from this fraction on: the round's extraction read
+# the slews of run r12-d's judged layout about a tenth lower than sign-off (1.62 ns against 1.80 ns)
+MPS_EXTRACTED_MARGIN ?= 0.9
 
 .PHONY: eco-timing
 
@@ -111,6 +114,7 @@ eco-timing:
 		MPS_SDC_FILE=$(MPS_FLOW_SDC) MPS_THREADS=$(MPS_ECO_CORES) MPS_ROOT=$(MPS_ROOT) \
 		MPS_REPORTS=$(MPS_WORK)/reports/ihp-sg13g2/mps/$(MPS_ECO_VARIANT) \
 		MPS_ECO_ELECTRICAL=$(MPS_ROOT)/flow/eco_electrical.tcl MPS_ELECTRICAL_MARGIN=$(MPS_ELECTRICAL_MARGIN) \
+		MPS_EXTRACTED_MARGIN=$(MPS_EXTRACTED_MARGIN) FLOW_HOME=$(FLOW_HOME) \
 		openroad -no_init -exit $(MPS_ROOT)/flow/eco_timing.tcl \
 		2>&1 | tee $(MPS_WORK)/logs/ihp-sg13g2/mps/$(MPS_ECO_VARIANT)/6_0_eco_timing.log; exit $${PIPESTATUS[0]}
 	$(call mps_orfs,$(MPS_WORK)) FLOW_VARIANT=$(MPS_ECO_VARIANT) do-6_report do-gds
