@@ -340,8 +340,7 @@ puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells adde
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(MPS_REPORTS)/eco_congestion.rpt
 report_slack repair
 
-# a round that changed nothing keeps its routing, since the detailed router alone takes about ten
-# minutes at this size
+# detailed route of the changed nets, then diodes where rerouted nets break the antenna rule
 proc mps_detailed_route {} {
   detailed_route -output_drc $::env(MPS_REPORTS)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
   # rerouted nets can break the antenna rule again
@@ -374,6 +373,8 @@ proc mps_count_over {} {
   return $over
 }
 
+# a round that changed nothing keeps its routing, since the detailed router alone takes about ten
+# minutes at this size
 if {[dict size $changed]} {
   mps_detailed_route
 
