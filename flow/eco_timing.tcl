@@ -353,15 +353,22 @@ proc mps_detailed_route {} {
 }
 
 # The routed round read as sign-off reads it: the platform's extraction rules (the same rules as
-# the kit's) on the detailed routes, one extraction for both corners. The nets that the round
-# added or rerouted had no wires when repair judged them, and its diodes load them further: in
-# run r12-d, repair's fanout split left sg13g2_buf_1 cells driving the base's long write-word nets
-# (slew 1.80 ns at the slow corner, against 0.36 ns on the routed base).
+# the kit's) on the detailed routes, one extraction for both corners, made by flow/eco_extract.tcl
+# from a written copy of the database, since extract_parasitics drops the router's patches from
+# the wires it reads. The nets that the round added or rerouted had no wires when repair judged
+# them, and its diodes load them further: in run r12-d, repair's fanout split left sg13g2_buf_1
+# cells driving the base's long write-word nets (slew 1.80 ns at the slow corner, against 0.36 ns
+# on the routed base).
 proc mps_extract {pass} {
+  set copy $::env(MPS_REPORTS)/eco_extract_$pass.odb
   set spef $::env(MPS_REPORTS)/eco_extract_$pass.spef
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-  write_spef $spef
+  write_db $copy
+  set ::env(MPS_EXTRACT_DB) $copy
+  set ::env(MPS_EXTRACT_SPEF) $spef
+  exec openroad -no_init -threads $::env(MPS_THREADS) -exit $::env(MPS_ROOT)/flow/eco_extract.tcl \
+    > $::env(MPS_REPORTS)/eco_extract_$pass.log 2>@1
+  if {![file exists $spef]} { error "eco: extraction $pass wrote no SPEF" }
+  file delete $copy
   read_spef -corner slow $spef
   read_spef -corner fast $spef
 }
