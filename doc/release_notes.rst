@@ -41,21 +41,25 @@ and 1.1 remain the signed-off ones.
   flow's repair steps and in the own reset timing check at both grades, modes
   and corners, with the false paths that the specification lists (Clocks,
   resets and modes) and two RTL proofs behind them.
+* The timing round on the routed database extracts its own routes and mends
+  every driver over 0.9 of a slew or load limit until none is left; a driver
+  that it buffers keeps its scan input on its own net.
 
-The latest layout, run r12-d, was judged in whole sign-off runs of ``mps``,
-``mps_150`` and ``mps_eco``. Each passed 28 checks, DRC and LVS among them,
-with setup +0.682 ns at 7.27 ns and +0.078 ns at 6.666 ns. Each failed
-``electrical`` on the 1.0 ns slew limit (86 pins at the slow corner, worst
-1.802 ns) and, in the base, ``antenna`` on one net that the timing round added.
-The metal-only patch on it changed no cell, rerouted exactly its 162 nets and
-passed ``frozen`` and ``equiv``, with five nets over the antenna rule. These
-misses stand in ``signoff/pending`` by item, and the ``clk`` register skew
-reads 0.251 ns against the 0.25 ns aim. The runs and their figures are in the
-run records (Release 1.2: spare cells, the slew limit and the base with spares;
-Metal-only blanking ECO on the routed base; Core reset alone: the AXI port
-held, and the reset assertion timed). Still open: a routed base that passes
-sign-off at both grades with every own check, the ECO revision's sign-off on
-it, the views of both revisions, and the release run.
+The latest layout, run r12-e, is run r12-d's routed base with that round. It
+was judged in whole sign-off runs of ``mps``, ``mps_150`` and ``mps_eco``.
+The base passed 28 checks at each grade, ``antenna`` and the slew limit among
+them, with setup +0.682 ns at 7.27 ns and +0.078 ns at 6.666 ns and hold
++0.007 ns; with the pending rows of r12-d removed, whole runs of both read
+SIGNOFF PASS. The metal-only patch on it (run eco-metal-6) changed
+no cell and rerouted exactly its 161 nets; three of its nets break the
+antenna rule and 11 pins are over the slew limit at the slow corner (worst
+1.041 ns), both listed in ``signoff/pending``. The ``clk`` register skew reads
+0.250 ns against the 0.25 ns aim, over it unrounded. The runs and their figures are in the run records (Release
+1.2: spare cells, the slew limit and the base with spares; Metal-only blanking
+ECO on the routed base; Core reset alone: the AXI port held, and the reset
+assertion timed; The timing round judged on its own routes). Still open: the
+patch's antenna nets and slow-corner slew, the ``clk`` register skew, the
+views of both revisions, and the release run.
 
 Release 1.1
 -----------

@@ -652,6 +652,36 @@ for completeness. Area is standard-cell area without macros.
      - 0
      - 
      - 
+   * - r12-e1
+     - ``b002d8c``
+     - timing round on r12-d's routed base with its own extraction inside the round's session: antenna and slew met at both grades, routing failed on 9,749 minimum-area violations (patches dropped by the extraction); stopped before DRC ended
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - r12-e closure
+     - ``026cbea``
+     - timing round on r12-d's routed base, extracted from a written copy: 267 cells, then one pass of 4 cells; SIGNOFF PASS at both grades (30 checks) once r12-d's rows were removed
+     - +0.078
+     - 0.00
+     - +0.007
+     -
+     - 0
+     -
+     -
+   * - eco-metal-6
+     - ``026cbea``
+     - metal-only patch on r12-e's judged layout: 0 cells changed, 161 nets rerouted; frozen, equiv, routing, record pass; three antenna nets and 11 slew pins over at slow (worst 1.041 ns)
+     - +0.581 (7.27 ns)
+     - 0.00
+     - +0.007
+     -
+     - 0
+     -
+     -
 
 Records
 -------
@@ -683,3 +713,4 @@ Records
 - Metal-only blanking ECO on the routed base (eco-metal-2 to eco-metal-4)
 - Release 1.2: spare cells, the slew limit and the base with spares (r12-place-1 to r12-c)
 - Core reset alone: the AXI port held, and the reset assertion timed (r12-d, eco-metal-5)
+- The timing round judged on its own routes (r12-e, eco-metal-6)

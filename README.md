@@ -91,6 +91,11 @@ Closed:
   at both grades, modes and corners. Two RTL proofs (`make prove-read-hold`,
   `make prove-copy-guard`, run in CI) back the exceptions, and each check is
   seen to fail on a bad input.
+- The timing round on the routed database judges its own routes: it writes
+  and extracts the routed round, mends every driver over 0.9 of a slew or
+  load limit, and routes again until none is left, and a driver that gets a
+  buffer keeps its scan input. On run r12-e the base has no antenna net and
+  no slew over 1.0 ns at any corner, at both grades.
 - The interface specification gives the first accepted trigger after a core
   reset by cycle, the order of a read and a write of one register by their
   handshakes, when a write acts on the core, and the edge at which each core
@@ -104,31 +109,33 @@ Open:
   cells held in place, registers taken off the clock trunks, a timing round
   on the routed database that adds no cell on a clock path, plain SDC views,
   and the blanking revision as a metal-only patch on the spares.
-- Run r12-d (flow of `68db93e`), main's latest layout, whole sign-off runs
-  of `mps`, `mps_150` and `mps_eco` on its judged layout: 28 checks pass in
-  each, DRC, LVS, IR drop, `equiv` and `slack` among them (setup +0.682 ns at
-  7.27 ns, +0.078 ns at 6.666 ns, hold +0.075 ns). The verdicts as run were
-  SIGNOFF FAIL. `antenna` fails on one net that the timing round added
-  (ratio 268 against 200), and `electrical` on the 1.0 ns slew limit (86
-  pins at the slow corner, worst 1.802 ns, and 9 at the typical one). The
-  ECO revision's `record` failed on release 1.1's 57 changed cells, and the
-  record now holds the metal-only patch's 0. Each miss stands in
-  `signoff/pending` by item, with its figure and cause, and
-  `signoff run --only electrical,antenna` then reads OPEN for all three. No
-  whole run was repeated with those rows.
-- The metal-only patch on r12-d (run eco-metal-5) changes no cell, reroutes
-  exactly its 162 nets, and passes `frozen` (base layers included), `equiv`
-  and the base-layer GDS comparison. Five nets break the antenna rule, the
-  base's one and four of the patch. At 150 MHz the ECO revision is not asked
-  for, as in release 1.1.
-- Every own check passes on both layouts except the `clk` register skew,
-  0.251 ns against the 0.25 ns aim (pending). The reset timing check's worst
-  clear path is +0.351 ns at 6.666 ns and the slow corner.
-- Still to come: the slew margin in the flow's repair, the antenna mend of the
-  timing round and of the patch, the views of both revisions, and the release
-  run. The figures above come from run r12-d (runs/reset_timing_1.rst),
-  built with the flow of `68db93e` and judged with the sign-off configuration
-  of `730d7b9`; the pending rows and the ECO revision's record came after.
+- Run r12-e (flow of `026cbea`), main's latest layout: r12-d's routed base
+  with a new timing round, which extracts its own routes and mends every
+  driver over 0.9 of a slew or load limit until none is left. Whole sign-off
+  runs of `mps` and `mps_150` on its judged layout, with this commit's
+  pending rows, read **SIGNOFF PASS** at both grades, 30 checks each (setup
+  +0.682 ns at 7.27 ns, +0.078 ns at 6.666 ns, hold +0.007 ns at the fast
+  corner, worst slew 0.979 ns, no antenna net). The ECO revision on it is not
+  signed off (next item), so main's layout is not yet a release.
+- The metal-only patch on r12-e (run eco-metal-6) changes no cell, rewires
+  exactly its 161 nets, and passes 29 checks in a whole run, `frozen`,
+  `equiv`, DRC, LVS and `record` among them (setup +0.581 ns, hold
+  +0.007 ns). Three patch nets break the antenna rule (worst ratio 523,
+  against two for run r12-c), and 11 pins are over the slew limit at the slow
+  corner (worst 1.041 ns, none at the typical corner); both stand in
+  `signoff/pending` with their figures, and `signoff run --only
+  electrical,antenna` reads OPEN on them.
+  At 150 MHz the ECO revision is not asked for, as in release 1.1.
+- Every own check on the base passes (101 items) except the `clk` register
+  skew, 0.250 ns against the 0.25 ns aim, over it unrounded (pending). The
+  reset timing check's worst clear path is +0.308 ns at 6.666 ns and the
+  slow corner (+0.912 ns at 7.27 ns).
+- Still to come: the patch's antenna nets and slow-corner slew, the `clk`
+  register skew, the views of both revisions, and the release run. The
+  figures above come from runs r12-e and eco-metal-6
+  (runs/timing_round_2.rst), built with the flow of `026cbea` and judged with
+  the sign-off configuration of `730d7b9` and the pending rows of this
+  commit.
 - No metal or active fill is in the flow, and sign-off does not ask for the
   kit's density rules. The integration notes (Fill and density) leave the
   fill to the chip.
