@@ -44,22 +44,50 @@ eco-blanking:
 # special wiring, and their wires are copied into the patched database, which keeps fill. Held
 # nets on the pins of connected spares are routed with them, and a held net that the router
 # cannot clear joins the routed nets in the next round, up to three rounds.
+# The antenna rule is judged on the detailed routes. Each gate pin over it gets a spare diode
+# (a "diode INST/PIN" line added to the mends, which start as ECO_MEND), and the patch is made and
+# routed again from the base, up to ECO_ANTENNA_PASSES passes in all. The route stops when a pass
+# leaves no gate over the rule or no gate that can be given a diode it has not had; sign-off's
+# antenna check judges what is left.
+ECO_ANTENNA_PASSES ?= 4
+ECO_DIODE_REACH ?= 50
+ECO_MENDS = $(ECO_WORK)/mends.txt
+
 eco-blanking-route: MPS_CORES = $(ECO_THREADS)
 eco-blanking-route: $(ECO_NETLIST)
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS) $(ECO_WORK)
-	MPS_DB_IN=$(ECO_SOURCE_DB) MPS_ECO_NETLIST=$(ECO_NETLIST) MPS_ECO_WORK=$(ECO_WORK) MPS_ECO_MEND=$(ECO_MEND) \
-		MPS_SDC_FILE=$(ECO_SDC) MPS_SDC_OUT=$(ECO_RESULTS)/6_1_fill.sdc MPS_THREADS=$(ECO_THREADS) MPS_REPORTS=$(ECO_REPORTS) \
-		openroad -no_init -threads $(ECO_THREADS) -exit $(MPS_ROOT)/flow/eco_metal.tcl \
-		2>&1 | tee $(ECO_LOGS)/6_0_eco_metal.log; exit $${PIPESTATUS[0]}
-	for round in 1 2 3; do \
-	  rm -f $(ECO_REPORTS)/eco_route_release.txt; \
-	  openroad -python -exit $(MPS_ROOT)/flow/eco_route.py --def $(ECO_WORK)/patched.def --nets $(ECO_REPORTS)/eco_nets.txt \
-	    --out $(ECO_WORK)/scratch.odb --threads $(ECO_THREADS) --reports $(ECO_REPORTS) \
-	    2>&1 | tee $(ECO_LOGS)/6_0_eco_route_$$round.log; status=$${PIPESTATUS[0]}; \
-	  [ ! -f $(ECO_REPORTS)/eco_route_release.txt ] || \
-	    sort -u $(ECO_REPORTS)/eco_nets.txt $(ECO_REPORTS)/eco_route_release.txt -o $(ECO_REPORTS)/eco_nets.txt; \
-	  [ $$status -eq 3 ] || exit $$status; \
-	done; exit 1
+	if [ -n "$(ECO_MEND)" ]; then cp $(ECO_MEND) $(ECO_MENDS); else : > $(ECO_MENDS); fi
+	for pass in $$(seq 1 $(ECO_ANTENNA_PASSES)); do \
+	  echo "eco antenna pass $$pass, mends:"; cat $(ECO_MENDS); \
+	  MPS_DB_IN=$(ECO_SOURCE_DB) MPS_ECO_NETLIST=$(ECO_NETLIST) MPS_ECO_WORK=$(ECO_WORK) MPS_ECO_MEND=$(ECO_MENDS) \
+	    MPS_ECO_DIODE_REACH=$(ECO_DIODE_REACH) MPS_SDC_FILE=$(ECO_SDC) MPS_SDC_OUT=$(ECO_RESULTS)/6_1_fill.sdc \
+	    MPS_THREADS=$(ECO_THREADS) MPS_REPORTS=$(ECO_REPORTS) \
+	    openroad -no_init -threads $(ECO_THREADS) -exit $(MPS_ROOT)/flow/eco_metal.tcl \
+	    2>&1 | tee $(ECO_LOGS)/6_0_eco_metal_$$pass.log; [ $${PIPESTATUS[0]} -eq 0 ] || exit 1; \
+	  routed=0; \
+	  for round in 1 2 3; do \
+	    rm -f $(ECO_REPORTS)/eco_route_release.txt $(ECO_REPORTS)/eco_route_antenna_pins.txt; \
+	    openroad -python -exit $(MPS_ROOT)/flow/eco_route.py --def $(ECO_WORK)/patched.def --nets $(ECO_REPORTS)/eco_nets.txt \
+	      --out $(ECO_WORK)/scratch.odb --threads $(ECO_THREADS) --reports $(ECO_REPORTS) \
+	      2>&1 | tee $(ECO_LOGS)/6_0_eco_route_$${pass}_$$round.log; status=$${PIPESTATUS[0]}; \
+	    [ ! -f $(ECO_REPORTS)/eco_route_release.txt ] || \
+	      sort -u $(ECO_REPORTS)/eco_nets.txt $(ECO_REPORTS)/eco_route_release.txt -o $(ECO_REPORTS)/eco_nets.txt; \
+	    if [ $$status -eq 0 ]; then routed=1; break; fi; \
+	    [ $$status -eq 3 ] || exit $$status; \
+	  done; \
+	  [ $$routed -eq 1 ] || exit 1; \
+	  [ -f $(ECO_REPORTS)/eco_route_antenna_pins.txt ] || { echo "eco: the route wrote no list of antenna pins"; exit 1; }; \
+	  [ -s $(ECO_REPORTS)/eco_route_antenna_pins.txt ] || { echo "eco: no gate over the antenna rule after pass $$pass"; break; }; \
+	  new=$$(awk -v mends=$(ECO_MENDS) 'BEGIN { while ((getline line < mends) > 0) { split(line, word); \
+	    if (word[1] == "diode") seen[word[2]] = 1 } } !($$2 in seen) { print "diode " $$2 }' \
+	    $(ECO_REPORTS)/eco_route_antenna_pins.txt); \
+	  if [ -z "$$new" ]; then echo "eco: gates over the antenna rule after pass $$pass have had their diodes:"; \
+	    cat $(ECO_REPORTS)/eco_route_antenna_pins.txt; break; fi; \
+	  if [ $$pass -eq $(ECO_ANTENNA_PASSES) ]; then echo "eco: gates over the antenna rule after the last pass:"; \
+	    cat $(ECO_REPORTS)/eco_route_antenna_pins.txt; break; fi; \
+	  echo "$$new" >> $(ECO_MENDS); \
+	done
+	cp $(ECO_MENDS) $(ECO_REPORTS)/eco_mends.txt
 	openroad -python -exit $(MPS_ROOT)/flow/eco_splice.py --patched $(ECO_WORK)/patched.odb --scratch $(ECO_WORK)/scratch.odb \
 		--nets $(ECO_REPORTS)/eco_nets.txt --out $(ECO_RESULTS)/6_1_fill.odb \
 		2>&1 | tee $(ECO_LOGS)/6_0_eco_splice.log; exit $${PIPESTATUS[0]}

@@ -648,7 +648,11 @@ dict for {name loads} $far {
 
 # Mends found on the routed revision, one a line: "delay INST/PIN" puts a spare delay cell in
 # front of a pin that missed hold, "diode INST/PIN" hangs a spare diode on the net at a gate that
-# broke the antenna rule. A metal-only change has no other cell to add.
+# broke the antenna rule. A metal-only change has no other cell to add. A diode protects the gate
+# only if the router joins it to the gate's side of the net below the layer over the rule, so only
+# a free diode within MPS_ECO_DIODE_REACH um of the gate is taken; a gate without one is left as it
+# is and said so.
+set diode_reach [expr {([info exists ::env(MPS_ECO_DIODE_REACH)] ? $::env(MPS_ECO_DIODE_REACH) : 50) * $units}]
 if {[info exists ::env(MPS_ECO_MEND)] && $::env(MPS_ECO_MEND) ne ""} {
   set file [open $::env(MPS_ECO_MEND)]
   set mends [split [read $file] \n]
@@ -676,6 +680,12 @@ if {[info exists ::env(MPS_ECO_MEND)] && $::env(MPS_ECO_MEND) ne ""} {
         $iterm connect $output
       }
       diode {
+        set nearest [nearest_spare diode [pin_center $iterm]]
+        if {$nearest eq "" || [lindex $nearest 0] > $diode_reach} {
+          puts "eco: $pin_name not mended, no free diode within [micron $diode_reach] um\
+            (nearest [expr {$nearest eq "" ? "none" : "[micron [lindex $nearest 0]] um"}])"
+          continue
+        }
         set spare [take diode [pin_center $iterm] "antenna of [$net getName]" -]
         attach $spare A $net
       }

@@ -5,6 +5,7 @@
 #
 # Run as: openroad -python -exit flow/eco_route.py --def PATCHED.def --nets NETS.txt --out SCRATCH.odb
 #         [--threads 4] [--reports DIR]
+# DIR/eco_route_antenna_pins.txt lists the gate pins over the antenna rule on the detailed routes.
 # DIR/eco_route_release.txt lists the held nets that were routed with the patch's nets (those on
 # the pins of connected spares) and those in violations that the router left; it exits 3 when
 # the latter remain, to be routed again in the next round.
@@ -179,10 +180,15 @@ for name in sorted(changed):
         print(f"eco route: {name} loses its wiring of the base, to be routed again")
         odb.dbWire_destroy(wire)
 
-# routing as in the flow; jumpers on the changed nets meet the antenna rule by a layer change,
-# since a new diode would add a cell. Against held wires the router's last violations stood from
-# its 6th to its 64th iteration in a 135-net test, so it stops at 20 and the held nets in them
-# are released for the next round instead.
+# routing as in the flow; the global router's jumpers put a layer change on the changed nets
+# that its own estimate finds over the antenna rule, since a new diode would add a cell (a gate
+# still over the rule on the detailed routes gets a spare diode, see below). Against held wires
+# the router's last violations stood from its 6th to its 64th iteration in a 135-net test, so it
+# stops at 20 and the held nets in them are released for the next round instead. The antenna
+# report of an earlier round must not stand for this one.
+for stale in ("eco_route_antennas.log", "eco_route_antenna_pins.txt"):
+    if os.path.exists(f"{args.reports}/{stale}"):
+        os.remove(f"{args.reports}/{stale}")
 status = design.evalTclString(f"""
 set status [catch {{
   set_routing_layers -signal Metal1-Metal5
@@ -201,6 +207,51 @@ set status
 if status.strip() != "0":
     print(f"eco route: the route stopped ({status.strip()})")
     sys.exit(1)
+
+# gate pins over the antenna rule on the detailed routes, "NET INST/PIN" a line in
+# DIR/eco_route_antenna_pins.txt. The global router's jumpers meet the rule on its own estimate,
+# but the detailed router may lift a net's run near its driver to a higher layer, which leaves
+# the run on the gate's side without the driver's diffusion below that layer; such a gate is
+# mended with a spare diode in the next pass (eco/layout.mk). Every line of the report must parse.
+antenna_nets = int(design.evalTclString("set antenna_nets").strip())
+report_line = re.compile(r"^(Net: (?P<net>\S+)|  Pin: +(?P<pin>\S+) \(\S+\)|    Layer: \S+"
+                         r"|      (Partial|Cumulative) area ratio: +[-0-9.e+]+"
+                         r"|      Required ratio: +[-0-9.e+]+ \((Gate|Side|Cumulative|Cumulative side) area\) ?(\(VIOLATED\))?"
+                         r"|)$")
+over = []
+net_name = pin_name = None
+antenna_report = f"{args.reports}/eco_route_antennas.log"
+if antenna_nets == 0 and not os.path.exists(antenna_report):
+    report_lines = []
+else:
+    with open(antenna_report) as report:
+        report_lines = report.readlines()
+for number, line in enumerate(report_lines, 1):
+    match = report_line.match(line.rstrip("\n"))
+    if match is None:
+        print(f"eco route: antenna report line {number} not understood: {line.rstrip()}")
+        sys.exit(1)
+    if match.group("net"):
+        net_name, pin_name = match.group("net"), None
+    elif match.group("pin"):
+        if net_name is None:
+            print(f"eco route: antenna report line {number} names a pin before a net")
+            sys.exit(1)
+        pin_name = match.group("pin")
+    elif line.rstrip().endswith("(VIOLATED)"):
+        if pin_name is None:
+            print(f"eco route: antenna report line {number} is over the rule outside a pin")
+            sys.exit(1)
+        if (net_name, pin_name) not in over:
+            over.append((net_name, pin_name))
+if len({net for net, _ in over}) != antenna_nets:
+    print(f"eco route: {antenna_nets} nets over the antenna rule, but the report names "
+          f"{len({net for net, _ in over})}")
+    sys.exit(1)
+with open(f"{args.reports}/eco_route_antenna_pins.txt", "w") as listing:
+    listing.writelines(f"{net} {pin}\n" for net, pin in over)
+for net, pin in over:
+    print(f"eco route: {pin} on {net} is over the antenna rule")
 
 unrouted = sorted(name for name in changed if block.findNet(name).getWire() is None
                   and len(block.findNet(name).getITerms()) + len(block.findNet(name).getBTerms()) > 1)
