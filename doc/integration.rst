@@ -284,8 +284,8 @@ them:
    so a new register keeps its clock pin as it is. Link its scan input after a
    register on the same leaf, so that its chain stays in one domain.
 #. Route only the nets whose pins changed, and hold every other net's wiring.
-   Mend hold with the spare delay cells and antennas with a layer change or a
-   spare diode.
+   Mend hold with the spare delay cells, and antennas, judged on the detailed
+   routes, with a layer change or a spare diode.
 #. Time the patched layout in both modes at both corners, and run sign-off
    with a frozen table that keeps the base layers, placement, ports, pins,
    outline and clock tree.

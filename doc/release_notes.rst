@@ -44,22 +44,26 @@ and 1.1 remain the signed-off ones.
 * The timing round on the routed database extracts its own routes and mends
   every driver over 0.9 of a slew or load limit until none is left; a driver
   that it buffers keeps its scan input on its own net.
+* The metal-only patch judges the antenna rule on its detailed routes, and
+  gives each gate over it a free spare diode within 50 um, routing the patch
+  again until no gate is over (up to four passes).
 
 The latest layout, run r12-e, is run r12-d's routed base with that round. It
 was judged in whole sign-off runs of ``mps``, ``mps_150`` and ``mps_eco``.
 The base passed 28 checks at each grade, ``antenna`` and the slew limit among
 them, with setup +0.682 ns at 7.27 ns and +0.078 ns at 6.666 ns and hold
 +0.007 ns; with the pending rows of r12-d removed, whole runs of both read
-SIGNOFF PASS. The metal-only patch on it (run eco-metal-6) changed
-no cell and rerouted exactly its 161 nets; three of its nets break the
-antenna rule and 11 pins are over the slew limit at the slow corner (worst
-1.041 ns), both listed in ``signoff/pending``. The ``clk`` register skew reads
+SIGNOFF PASS. The metal-only patch on it (run eco-metal-7) changed
+no cell, rerouted exactly its 165 nets with three spare diodes, and met the
+antenna rule; 11 pins are over the slew limit at the slow corner (worst
+1.041 ns), listed in ``signoff/pending``. The ``clk`` register skew reads
 0.250 ns against the 0.25 ns aim, over it unrounded. The runs and their figures are in the run records (Release
 1.2: spare cells, the slew limit and the base with spares; Metal-only blanking
 ECO on the routed base; Core reset alone: the AXI port held, and the reset
-assertion timed; The timing round judged on its own routes). Still open: the
-patch's antenna nets and slow-corner slew, the ``clk`` register skew, the
-views of both revisions, and the release run.
+assertion timed; The timing round judged on its own routes; The patch's
+antenna rule judged on its detailed routes). Still open: the patch's
+slow-corner slew, the ``clk`` register skew, the views of both revisions, and
+the release run.
 
 Release 1.1
 -----------

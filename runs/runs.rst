@@ -682,6 +682,16 @@ for completeness. Area is standard-cell area without macros.
      - 0
      -
      -
+   * - eco-metal-7
+     - ``4c3f3c6``
+     - metal-only patch on r12-e's judged layout with spare diodes at the gates that its detailed routes left over the antenna rule (three, second pass): 0 cells changed, 165 nets rerouted; 29 checks pass, no antenna net; 11 slew pins over at slow (worst 1.041 ns)
+     - +0.581 (7.27 ns)
+     - 0.00
+     - +0.007
+     -
+     - 0
+     -
+     -
 
 Records
 -------
@@ -714,3 +724,4 @@ Records
 - Release 1.2: spare cells, the slew limit and the base with spares (r12-place-1 to r12-c)
 - Core reset alone: the AXI port held, and the reset assertion timed (r12-d, eco-metal-5)
 - The timing round judged on its own routes (r12-e, eco-metal-6)
+- The patch's antenna rule judged on its detailed routes (eco-metal-7)

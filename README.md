@@ -96,6 +96,12 @@ Closed:
   load limit, and routes again until none is left, and a driver that gets a
   buffer keeps its scan input. On run r12-e the base has no antenna net and
   no slew over 1.0 ns at any corner, at both grades.
+- The metal-only patch meets the antenna rule on its detailed routes. Its
+  scratch route lists each gate over the rule from its detailed routes, and
+  the patch is made and routed again with a free spare diode within 50 um of
+  each such gate, up to four passes. On run r12-e's judged layout (run
+  eco-metal-7) the second pass, with three spare diodes, left no net over
+  the rule, and sign-off's `antenna` check of the ECO revision passes.
 - The interface specification gives the first accepted trigger after a core
   reset by cycle, the order of a read and a write of one register by their
   handshakes, when a write acts on the core, and the edge at which each core
@@ -117,25 +123,24 @@ Open:
   +0.682 ns at 7.27 ns, +0.078 ns at 6.666 ns, hold +0.007 ns at the fast
   corner, worst slew 0.979 ns, no antenna net). The ECO revision on it is not
   signed off (next item), so main's layout is not yet a release.
-- The metal-only patch on r12-e (run eco-metal-6) changes no cell, rewires
-  exactly its 161 nets, and passes 29 checks in a whole run, `frozen`,
-  `equiv`, DRC, LVS and `record` among them (setup +0.581 ns, hold
-  +0.007 ns). Three patch nets break the antenna rule (worst ratio 523,
-  against two for run r12-c), and 11 pins are over the slew limit at the slow
-  corner (worst 1.041 ns, none at the typical corner); both stand in
-  `signoff/pending` with their figures, and `signoff run --only
-  electrical,antenna` reads OPEN on them.
+- The metal-only patch on r12-e (run eco-metal-7) changes no cell, rewires
+  exactly its 165 nets, and passes 29 checks in a whole run, `frozen`,
+  `equiv`, `antenna`, DRC, LVS and `record` among them (setup +0.581 ns,
+  hold +0.007 ns). 11 pins are over the slew limit at the slow corner (worst
+  1.041 ns, none at the typical corner); they stand in `signoff/pending`
+  with their figure, and `signoff run --only electrical` reads OPEN on them,
+  so the ECO revision is not signed off.
   At 150 MHz the ECO revision is not asked for, as in release 1.1.
 - Every own check on the base passes (101 items) except the `clk` register
   skew, 0.250 ns against the 0.25 ns aim, over it unrounded (pending). The
   reset timing check's worst clear path is +0.308 ns at 6.666 ns and the
   slow corner (+0.912 ns at 7.27 ns).
-- Still to come: the patch's antenna nets and slow-corner slew, the `clk`
-  register skew, the views of both revisions, and the release run. The
-  figures above come from runs r12-e and eco-metal-6
-  (runs/timing_round_2.rst), built with the flow of `026cbea` and judged with
-  the sign-off configuration of `730d7b9` and the pending rows of this
-  commit.
+- Still to come: the patch's slow-corner slew, the `clk` register skew, the
+  views of both revisions, and the release run. The figures above come from
+  run r12-e (runs/timing_round_2.rst), built with the flow of `026cbea`, and
+  run eco-metal-7 (runs/eco_antenna_1.rst), built with the flow of
+  `4c3f3c6`, judged with the sign-off configuration of `730d7b9` and the
+  pending rows of this commit.
 - No metal or active fill is in the flow, and sign-off does not ask for the
   kit's density rules. The integration notes (Fill and density) leave the
   fill to the chip.
